@@ -1,0 +1,427 @@
+Rapakivi-RDOQ specification
+===========================
+
+Rapakivi-RDOQ (``rdoq``) is the joint Cb-Cr trellis quantizer of a VVC
+encoder. For each chroma TU it runs the four-state dependent-quantization
+trellis once for each of the three joint chroma modes, rebuilds the best path
+of each mode as a decoder would, measures its true squared error, and sends
+east the levels and reconstruction of the mode with the lowest cost
+D + lambda*R. It is one flat ASAP7 macro at 1.1 GHz with nine SRAM macros.
+The ports, the stream formats and the ring protocol are in ``interface.rst``.
+The reference model, ``model/rdoq_model.py``, implements every rule below and
+is the judge of bit-exactness.
+
+Arithmetic
+----------
+
+All quantities are integers. ``>>`` is an arithmetic shift right (floor),
+``clip16(x)`` limits x to [-32768, 32767], and sgn(0) = 0.
+
+Position class
+~~~~~~~~~~~~~~
+
+The data arrive in scan order, so a coefficient is known by its scan position
+p (0 to N-1). With g = p >> 4 (the coefficient group) and q = p & 15 (the
+position inside the group):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - positions
+   * - 0
+     - g = 0 and q < 3
+   * - 1
+     - g = 0 and q >= 3
+   * - 2
+     - g > 0 and q < 6
+   * - 3
+     - g > 0 and q >= 6
+
+Joint coefficient
+~~~~~~~~~~~~~~~~~
+
+s is CSign (+1 or -1). For each mode m the joint coefficient c is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - t
+     - c
+   * - 1
+     - 4*Cb + 2*s*Cr
+     - clip16((t*13107 + 32768) >> 16)
+   * - 2
+     - Cb + s*Cr
+     - (t + 1) >> 1
+   * - 3
+     - 4*Cr + 2*s*Cb
+     - clip16((t*13107 + 32768) >> 16)
+
+13107/65536 is 1/5 less one part in 65,536, so modes 1 and 3 round
+(4*major + 2*s*minor)/5 to nearest with that small bias. Mode 2 cannot leave
+the 16-bit range, so it has no clip.
+
+Quantizer parameters
+~~~~~~~~~~~~~~~~~~~~
+
+For a mode with Qp' = qp, a TU of log2 width lw and log2 height lh, and bit
+depth B:
+
+- rect = (lw + lh) & 1
+- qi = (qp + 1) mod 6, q6 = (qp + 1) div 6 (dependent quantization uses qp + 1)
+- level scale ls = LEVEL[rect][qi], with LEVEL[0] = 40, 45, 51, 57, 64, 72 and
+  LEVEL[1] = 57, 64, 72, 80, 90, 102
+- quant scale qs = QUANT[rect][qi], with QUANT[0] = 26214, 23302, 20560,
+  18396, 16384, 14564 and QUANT[1] = 18396, 16384, 14564, 13107, 11651, 10280
+- bdShift = B + rect + ((lw + lh) >> 1) - 4 (VVC's, with the dependent
+  quantization term), 6 to 12 here
+- dequantization shift n = bdShift - 4 - q6 (-19 to 8)
+- quantization shift qsh = 24 + q6 - bdShift (12 to 39)
+
+Dequantization
+~~~~~~~~~~~~~~
+
+A signed level k in quantizer state σ gives
+
+- dz = 2k - sgn(k) if σ >= 2, else 2k
+- if n > 0: d = clip16((dz*ls + (1 << (n-1))) >> n)
+- if n <= 0: d = clip16(dz*ls << -n)
+
+This equals VVC's scaling process with flat scaling matrices
+(((dz*16*ls << q6) + bdOffset) >> bdShift, then the clip).
+
+Reconstruction of both planes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the dequantized joint coefficient d:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - Cb'
+     - Cr'
+   * - 1
+     - d
+     - (s*d) >> 1
+   * - 2
+     - d
+     - s*d
+   * - 3
+     - (s*d) >> 1
+     - d
+
+s*d with d = -32768 and s = -1 is 32768; in mode 2 that is clipped to 32767.
+The distortion of a level is E = (Cb - Cb')^2 + (Cr - Cr')^2, exact (at most
+34 bits).
+
+Candidates
+~~~~~~~~~~
+
+With a = |c|, z = (a*qs) >> qsh (0 when qsh >= 31). Each quantizer offers
+three candidates, by index:
+
+.. list-table::
+   :header-rows: 1
+
+   * - index
+     - quantizer Q0 (states 0, 1)
+     - quantizer Q1 (states 2, 3)
+   * - 0
+     - 0
+     - 0
+   * - 1
+     - min(z >> 1, 32767)
+     - min((z + 1) >> 1, 32767)
+   * - 2
+     - min((z >> 1) + 1, 32767)
+     - min(((z + 1) >> 1) + 1, 32767)
+
+These are the magnitudes of the two reconstruction points of each quantizer
+on either side of the coefficient. The level's sign is that of c (positive
+for c = 0).
+
+Rate
+~~~~
+
+T[e] is the working rate table (interface.rst). For a magnitude k in state σ at
+position class pc, with lc = min(k, 3) and e = 16σ + 4pc + lc:
+
+- R = T[e] + (k >= 3 ? 64*floor(log2(k - 2)) : 0), in 1/32 bit
+- lambda*R in cost units: LR[e] + (k >= 3 ? 2*lambda*floor(log2(k - 2)) : 0),
+  where LR[e] = (lambda*T[e] + 16) >> 5 is built once per TU
+
+Branch costs
+~~~~~~~~~~~~
+
+cs is the header's cost shift. The cost of candidate j in state σ is
+
+  C(σ, j) = min((E_j >> cs) + lambda*R(σ, pc, k_j), 2^24 - 1)
+
+where E_j is the distortion of the candidate's level under the quantizer of σ.
+A transition is a (σ, parity) pair, parity being k & 1. Its branch cost
+B(σ, π) is the least C(σ, j) over the candidates of parity π, ties to the
+lower index, and that index is the transition's candidate. Parity 0 always has
+index 0. Parity 1 always has index 1 or 2, because those two magnitudes are
+consecutive or both clipped to 32767.
+
+The eight branch costs of a position are normalised: with m the least of them,
+
+  Bn(σ, π) = min(B(σ, π) - m, 2^21 - 1)
+
+Trellis
+~~~~~~~
+
+The next state is NS[σ][π] with NS = {0, 2}, {2, 0}, {1, 3}, {3, 1} (VVC's
+state transition). Each next state has two incoming transitions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - next state
+     - lower predecessor
+     - upper predecessor
+   * - 0
+     - (0, even)
+     - (1, odd)
+   * - 1
+     - (2, even)
+     - (3, odd)
+   * - 2
+     - (0, odd)
+     - (1, even)
+   * - 3
+     - (2, odd)
+     - (3, even)
+
+The trellis visits the positions from N-1 down to 0, which is the decoder's
+order. Before position N-1 the path costs are P = {0, 2^22, 2^22, 2^22} and
+the rate sums are S = {0, 0, 0, 0}: only state 0 is reachable, and 2^22 is
+larger than any reachable path cost in the first two steps, after which every
+state has a reachable predecessor. At each position:
+
+1. If all four P are at least 2^23, 2^23 is taken from each (renormalisation).
+2. For each next state, the lower predecessor wins if
+   P[lower] + Bn(lower) <= P[upper] + Bn(upper). The new P is the winner's
+   sum, and the new S is the winner's S plus R of the transition's candidate.
+3. The survivor of the next state records the winner (0 lower, 1 upper) and
+   the transition's candidate index.
+
+Because every normalised branch is below 2^21, the path costs of reachable
+states differ by less than 2^22 and never exceed 2^23 + 3*2^21, so 24 bits
+hold them and no path cost saturates. The rate sums stay below
+1919*1024 < 2^21.
+
+After position 0, the final state f is the state with the least P (ties to the
+lower state), and the mode's rate is S[f].
+
+Backtrace
+~~~~~~~~~
+
+From f, the path is followed in forward scan order. At position p the
+survivor of the current state gives the predecessor σ_p, which is the
+quantizer state of position p, and the candidate index j_p. The level is
+sgn(c_p)*k where k is candidate j_p of the quantizer of σ_p, and the next
+position continues from state σ_p. The path starts position N-1 in state 0,
+as a decoder does.
+
+Decision
+~~~~~~~~
+
+For each mode, D is the exact sum of E over the path's levels (at most 43
+bits) and R its rate. The mode's cost is
+
+  J = (D >> cs) + ((lambda*R + 16) >> 5)
+
+which fits 44 bits. The mode with the least J wins, ties to the lower mode.
+The output carries the winner's levels, the Cb' and Cr' of each of its
+levels, its D and R, and all three J.
+
+Units and internal interfaces
+-----------------------------
+
+Every unit is one module in its own file under ``rtl/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - module
+     - function
+   * - ``rdoq``
+     - top: units, stall fan-out, scan ports
+   * - ``rdoq_in_skid``
+     - two-entry west skid buffer, ``in_ready`` flop
+   * - ``rdoq_seq``
+     - header decode, per-TU operands, buffer rotation, schedule, broadcast
+   * - ``rdoq_qparams``
+     - quantizer parameters of one mode from Qp', size and bit depth
+   * - ``rdoq_coef_buf``
+     - one 256x128 coefficient buffer
+   * - ``rdoq_rate_ring``
+     - shadow shift register and commit request on ``ring_clk``
+   * - ``rdoq_rate_table``
+     - pending and working tables, two R and lambda*R banks and their build
+   * - ``rdoq_lane``
+     - one trellis lane: joint coefficient, candidates, branch costs, ACS,
+       survivor packing
+   * - ``rdoq_joint``
+     - joint coefficient of one mode
+   * - ``rdoq_cand``
+     - candidate magnitudes from the joint coefficient
+   * - ``rdoq_dequant``
+     - dequantization and clip of one level
+   * - ``rdoq_branch``
+     - branch costs and candidates of the eight transitions, normalised
+   * - ``rdoq_acs``
+     - four-state add-compare-select with rate sums
+   * - ``rdoq_cmp2``
+     - two-bit magnitude compare cell of the ACS compare tree
+   * - ``rdoq_surv_bank``
+     - one 256x64 survivor bank
+   * - ``rdoq_backtrace``
+     - path following, measure pass and output pass
+   * - ``rdoq_recon``
+     - one reconstruction unit: level, Cb', Cr' and squared error
+   * - ``rdoq_decide``
+     - mode decision
+   * - ``rdoq_out``
+     - east skid buffer and per-TU record registers
+   * - ``rdoq_stall``
+     - stall flops, one copy per region
+   * - ``rdoq_sram_256x128``, ``rdoq_sram_256x64``
+     - SRAM wrappers with read-data capture
+   * - ``rdoq_clkgate``
+     - clock gate wrapper (ICGx1)
+   * - ``rdoq_sync``
+     - two-flop synchroniser wrapper
+
+Schedule, latency and throughput
+--------------------------------
+
+For a TU of N coefficients the trellis takes N cycles of input, one pair a
+cycle, plus the lane's pipeline depth. The measure pass takes N/2 cycles and
+the output pass N/4. The sequencer accepts a TU's last data beat only in a
+cycle after which the trellis, the TU's lambda*R bank, a survivor bank and
+the backtrace will each be ready exactly when the TU reaches them. It keeps a
+down-counter for each of these in unstalled cycles, so ``in_ready`` for the
+last beat is computed a cycle ahead from flops. From the last beat on, every
+step of the TU happens at a fixed offset, which makes the latency a constant
+L(N) = 3N/2 + L0.
+
+Headers are taken only when a coefficient buffer and a lambda*R bank are free
+and the previous TU's bank has been built, because the working table is loaded
+at the header.
+
+The stall freezes every counter and pipeline register, so these statements
+hold in unstalled cycles.
+
+Stall
+-----
+
+The stall is the port rule of ``interface.rst``: a cycle with ``out_valid``
+high and ``out_ready`` low, or with a TU open at the west port, ``in_ready``
+high and ``in_valid`` low, freezes the pipeline in the next cycle. The event is
+registered in stall flops at the middle of the die, one copy per region with
+keep attributes. Each copy drives only clock-gate enables and SRAM enables.
+The skid buffers hold the beat that is in flight when the stall starts, so two
+entries suffice on each side.
+
+SRAMs
+-----
+
+The kit's SRAM model drives X on its read data after a cycle without an
+enabled read. Each wrapper therefore captures the read data in a register
+after every enabled read and holds it over stalls and idle cycles. SRAM
+enables are held low while ``scan_en`` is high.
+
+Clocks, resets and test
+-----------------------
+
+``clk`` feeds every register but the ring. Registers sit behind clock gates,
+one per register group, whose enable is the inverted stall combined with the
+group's own valid, ORed with the synchronised reset so that a reset reaches
+registers whose gates would otherwise be closed. ``ring_clk`` clocks only the
+ring. The only crossings are the commit request and acknowledge synchronisers
+and the qualified copy of the shadow register into the pending table, whose
+enable comes from the synchronised request. The pending table's gate and the
+commit logic do not depend on the stall.
+
+Each reset is synchronised in its own domain by two flops and used as a
+synchronous reset, since no scan flop of the kit has an asynchronous reset.
+``test_mode`` bypasses the synchronisers. Only control registers are reset.
+The datapath is qualified by valids.
+
+Full scan has sixteen chains on ``clk`` and one on ``ring_clk``, stitched by
+location after placement. The flow maps flops to DFFHQNx1 and swaps them for
+SDFHx1.
+
+Unit interfaces
+---------------
+
+A cycle is unstalled when the registered ``stall`` is low. Every pipeline
+register and counter moves only in unstalled cycles. Each register group sits
+behind its own ``rdoq_clkgate`` whose enable is ``(~stall & group_valid) |
+rst``. A few places run in every cycle, and each says why: the west skid and
+the port-side TU tracking (they take the beat in flight and form the stall
+event), the east skid (it drains to the port), the SRAM wrappers' read
+capture, the commit logic and pending table, and the stall flops.
+
+Constants that tie the units' timing together stand in ``rdoq_pkg``.
+
+Broadcast (``rdoq_seq`` to each ``rdoq_lane``), registered in the sequencer,
+at most one pair per unstalled cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - signal
+     - meaning
+   * - ``bc_valid``
+     - a pair is present
+   * - ``bc_first``, ``bc_last``
+     - the pair is position N-1 (first of the TU) or position 0 (last)
+   * - ``bc_pos[9:0]``, ``bc_pclass[1:0]``
+     - scan position and its position class
+   * - ``bc_cb[15:0]``, ``bc_cr[15:0]``
+     - the coefficients
+   * - ``bc_set``
+     - which of the lane's two operand sets the TU uses
+   * - ``op_load``, ``op_set``, ``op_bank``, ``op_mode[3]``
+     - loads operand set ``op_set`` of every lane: the survivor bank and
+       each mode's ``mode_op_t``. It comes after the last pair that used the
+       set has left the lane (``LANE_DEPTH`` cycles after its broadcast) and
+       before the first pair that uses it.
+
+Rate row (``rdoq_rate_table`` to each lane): ``rate_row[16]`` of
+``rate_entry_t``, entry 4σ + lc of the TU's bank at the pair's position
+class, for the pair broadcast exactly ``RATE_LEAD`` unstalled cycles earlier.
+The sequencer hands the rate table the class, bank and valid of that pair one
+cycle ahead.
+
+Lane results: a survivor write port (``surv_we``, ``surv_bank``,
+``surv_addr[7:0]``, ``surv_wdata[63:0]``; word w holds positions 4w to 4w+3,
+position 4w+j and next state s' in bits 16j+4s'+3 to 16j+4s', as
+{0, candidate index[1:0], predecessor bit}), and ``done`` with
+``done_state[1:0]`` and ``done_rate[20:0]``, ``LANE_DEPTH`` cycles after the
+TU's last pair was broadcast. The lane holds ``done_state`` and ``done_rate``
+until its next ``done``.
+
+Reconstruction unit: from ``in_valid``, ``in_cb``, ``in_cr``,
+``in_state[1:0]``, ``in_cand[1:0]`` and ``in_op`` (a ``mode_op_t``) it gives,
+``RECON_DEPTH`` cycles later, ``out_valid``, ``out_level[15:0]``,
+``out_cb[15:0]``, ``out_cr[15:0]`` and ``out_err[32:0]``.
+
+Backtrace: ``bt_start`` with ``bt_desc`` (size, coefficient buffer, survivor
+bank parity and the three modes' operands) in an unstalled cycle at or after
+the lanes' ``done``. It reads its coefficient buffer and the three survivor
+banks of that parity through read ports with one cycle of latency, presents
+its first output beat to ``rdoq_out`` ``BT_FIRST_BEAT`` cycles after
+``bt_start``, and can take the next ``bt_start`` ``N/2 + N/4 + BT_BUSY0``
+cycles after this one.
+
+SRAM wrappers: read data is valid from the cycle after an enabled read until
+the next enabled read. Enables are ``req & ~stall & ~scan_en``.
