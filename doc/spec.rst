@@ -54,14 +54,14 @@ s is CSign (+1 or -1). For each mode m the joint coefficient c is:
      - clip16((t*13107 + 32768) >> 16)
    * - 2
      - Cb + s*Cr
-     - (t + 1) >> 1
+     - clip16((t + 1) >> 1)
    * - 3
      - 4*Cr + 2*s*Cb
      - clip16((t*13107 + 32768) >> 16)
 
 13107/65536 is 1/5 less one part in 65,536, so modes 1 and 3 round
-(4*major + 2*s*minor)/5 to nearest with that small bias. Mode 2 cannot leave
-the 16-bit range, so it has no clip.
+(4*major + 2*s*minor)/5 to nearest with that small bias. Mode 2 needs its
+clip only in one case: Cb = 32767 and Cr = -32768 with s = -1 give 32768.
 
 Quantizer parameters
 ~~~~~~~~~~~~~~~~~~~~
@@ -115,7 +115,7 @@ From the dequantized joint coefficient d:
 
 s*d with d = -32768 and s = -1 is 32768; in mode 2 that is clipped to 32767.
 The distortion of a level is E = (Cb - Cb')^2 + (Cr - Cr')^2, exact (at most
-34 bits).
+33 bits).
 
 Candidates
 ~~~~~~~~~~
