@@ -41,7 +41,8 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=mixed", "+test=backpressure +seed=1", "+test=backpressure +seed=2",
+                 "+test=operands", "+test=saturation", "+test=proto", "+test=ring", "+test=reset_clk", "+test=reset_ring"]
   },
   "spec": "doc/spec.rst",
   "model": "model/rdoq_model.py",

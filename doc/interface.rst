@@ -219,10 +219,11 @@ data beats crossed the port give output.
 Throughput and latency
 ----------------------
 
-Latency is counted in unstalled cycles (see Stall below) from the edge at
-which the last data beat of a TU crosses the west port to the edge at which
-that TU's first output beat crosses the east port with ``out_ready`` held
-high. It is a constant L(N) for each TU size N = w*h, whatever traffic came
+Latency is counted in unstalled cycles (see Stall below). Number the cycles
+by the rising edge that ends them. If the last data beat of a TU crosses the
+west port at the end of cycle a and the TU's first output beat crosses the
+east port at the end of cycle b, the latency is b - a less the stalled cycles
+among a, a+1, ..., b-1. It is a constant L(N) for each TU size N = w*h, whatever traffic came
 before:
 
 .. list-table::
@@ -251,7 +252,10 @@ these port events happens:
 - the sender leaves a gap inside a TU: a header has crossed, the TU's last data
   beat has not, ``in_ready`` is high and ``in_valid`` is low.
 
-A testbench counts exactly these cycles as stalled. Latency and throughput
+A testbench counts exactly these cycles as stalled. A beat that has not yet
+been offered on ``out_valid`` is not offered in the cycle after a port event,
+so the pause reaches the east port too. A beat that is already offered stays
+offered until it crosses. Latency and throughput
 figures leave them out. Holding ``in_ready`` low before the last beat or before
 a header is not a stall.
 

@@ -28,14 +28,16 @@ package rdoq_pkg;
   } bt_desc_t;
 
   // lane timing, in unstalled cycles after the broadcast register
-  localparam int LANE_DEPTH = 24;
-  localparam int RATE_LEAD = 12;
+  localparam int LANE_DEPTH = 22;
+  localparam int RATE_LEAD = 14;
 
   // reconstruction unit depth
-  localparam int RECON_DEPTH = 8;
+  localparam int RECON_DEPTH = 12;
 
-  // backtrace timing, in unstalled cycles after bt_start
-  localparam int BT_FIRST_BEAT = 0;
-  localparam int BT_BUSY0 = 0;
+  // backtrace timing, in unstalled cycles after bt_start: out_valid rises
+  // with the first beat at N/2 + BT_FIRST_BEAT, and the next bt_start is
+  // taken from N/2 + N/4 + BT_BUSY0 on
+  localparam int BT_FIRST_BEAT = 2 * RECON_DEPTH + 13;
+  localparam int BT_BUSY0 = RECON_DEPTH + 11;
 
 endpackage

@@ -1,0 +1,317 @@
+// One trellis lane: runs the dependent-quantization trellis of joint mode MODE
+// over the pairs that the sequencer broadcasts, one position a cycle. The
+// pair passes the joint coefficient, candidate, dequantization and branch
+// stages; then the ACS; then the survivors are packed four positions to a
+// word. Each pair carries the operand set of its TU, so a TU can follow the
+// previous one without a gap.
+module rdoq_lane
+  import rdoq_pkg::*;
+#(
+  parameter int MODE = 1
+) (
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                stall,
+  input  logic                scan_en,
+  input  logic                bc_valid,
+  input  logic                bc_first,
+  input  logic                bc_last,
+  input  logic [9:0]          bc_pos,
+  input  logic [1:0]          bc_pclass,
+  input  logic [15:0]         bc_cb,
+  input  logic [15:0]         bc_cr,
+  input  logic                bc_set,
+  input  logic                op_load,
+  input  logic                op_set,
+  input  logic                op_bank,
+  input  mode_op_t [2:0]      op_mode,
+  input  rate_entry_t [15:0]  rate_row,
+  output logic                surv_we,
+  output logic                surv_bank,
+  output logic [7:0]          surv_addr,
+  output logic [63:0]         surv_wdata,
+  output logic                done,
+  output logic [1:0]          done_state,
+  output logic [20:0]         done_rate
+);
+
+  // Stage k of the lane is register k after the broadcast register (stage 0)
+  localparam int JOINT_IN = 0;
+  localparam int CAND_IN = 3;
+  localparam int DEQUANT_IN = 6;
+  localparam int BRANCH_IN = 9;
+  localparam int ACS_IN = 18;
+  localparam int ACS_OUT = 19;
+
+  // operand sets
+  mode_op_t op_q [2];
+  logic     bank_q [2];
+  logic [7:0] start_word_q [2];
+
+  for (genvar set = 0; set < 2; set++) begin : g_set
+    logic clk_op;
+    logic clk_start;
+
+    rdoq_clkgate u_gate_op (.clk(clk), .en((~stall & op_load & (op_set == 1'(set))) | rst), .scan_en(scan_en), .gclk(clk_op));
+    rdoq_clkgate u_gate_start (.clk(clk), .en((~stall & bc_valid & bc_first & (bc_set == 1'(set))) | rst), .scan_en(scan_en), .gclk(clk_start));
+
+    always_ff @(posedge clk_op) begin
+      op_q[set] <= op_mode[MODE-1];
+      bank_q[set] <= op_bank;
+    end
+
+    // the first pair is position N-1, so its word is the last of the TU
+    always_ff @(posedge clk_start)
+      start_word_q[set] <= bc_pos[9:2];
+  end
+
+  // valid chain and control
+  logic [ACS_OUT:0] valid;
+  logic             final_q;
+  logic [1:0]       slot_q;
+  logic             clk_ctrl;
+
+  rdoq_clkgate u_gate_ctrl (.clk(clk), .en(~stall | rst), .scan_en(scan_en), .gclk(clk_ctrl));
+
+  // pairs and their set, first and last flags beside the units
+  logic [ACS_OUT:0]     set_q;
+  logic [ACS_OUT:0]     first_q;
+  logic [ACS_OUT:0]     last_q;
+  logic [15:0]          cb_q [BRANCH_IN+1];
+  logic [15:0]          cr_q [BRANCH_IN+1];
+  logic                 neg_q [CAND_IN:DEQUANT_IN];
+  logic [14:0]          base_q [DEQUANT_IN:BRANCH_IN];
+  logic [2:0][1:0]      offset_q [DEQUANT_IN:BRANCH_IN];
+
+  logic clk_bc;
+
+  rdoq_clkgate u_gate_bc (.clk(clk), .en((~stall & bc_valid) | rst), .scan_en(scan_en), .gclk(clk_bc));
+
+  always_ff @(posedge clk_bc) begin
+    set_q[0] <= bc_set;
+    first_q[0] <= bc_first;
+    last_q[0] <= bc_last;
+    cb_q[0] <= bc_cb;
+    cr_q[0] <= bc_cr;
+  end
+
+  for (genvar stage = 1; stage <= ACS_OUT; stage++) begin : g_stage
+    logic clk_stage;
+
+    rdoq_clkgate u_gate (.clk(clk), .en((~stall & valid[stage-1]) | rst), .scan_en(scan_en), .gclk(clk_stage));
+
+    always_ff @(posedge clk_stage) begin
+      set_q[stage] <= set_q[stage-1];
+      first_q[stage] <= first_q[stage-1];
+      last_q[stage] <= last_q[stage-1];
+    end
+
+    if (stage <= BRANCH_IN) begin : g_pair
+      always_ff @(posedge clk_stage) begin
+        cb_q[stage] <= cb_q[stage-1];
+        cr_q[stage] <= cr_q[stage-1];
+      end
+    end
+
+    if (stage > CAND_IN && stage <= DEQUANT_IN) begin : g_sign
+      always_ff @(posedge clk_stage)
+        neg_q[stage] <= neg_q[stage-1];
+    end
+
+    if (stage > DEQUANT_IN && stage <= BRANCH_IN) begin : g_cand
+      always_ff @(posedge clk_stage) begin
+        base_q[stage] <= base_q[stage-1];
+        offset_q[stage] <= offset_q[stage-1];
+      end
+    end
+  end
+
+  // joint coefficient
+  mode_op_t op_joint;
+  logic [15:0] joint_mag;
+
+  assign op_joint = op_q[set_q[JOINT_IN]];
+
+  rdoq_joint u_joint (
+    .clk     (clk),
+    .rst     (rst),
+    .stall   (stall),
+    .scan_en (scan_en),
+    .valid   (valid[JOINT_IN+2:JOINT_IN]),
+    .mode    (2'(MODE)),
+    .csign   (op_joint.csign),
+    .cb      (cb_q[JOINT_IN]),
+    .cr      (cr_q[JOINT_IN]),
+    .mag     (joint_mag),
+    .neg     (neg_q[CAND_IN])
+  );
+
+  // candidates
+  mode_op_t op_cand;
+
+  assign op_cand = op_q[set_q[CAND_IN]];
+
+  rdoq_cand u_cand (
+    .clk     (clk),
+    .rst     (rst),
+    .stall   (stall),
+    .scan_en (scan_en),
+    .valid   (valid[CAND_IN+2:CAND_IN]),
+    .mag     (joint_mag),
+    .qs      (op_cand.qs),
+    .q_shift (op_cand.q_shift),
+    .base    (base_q[DEQUANT_IN]),
+    .offset  (offset_q[DEQUANT_IN])
+  );
+
+  // dequantized candidates: Q0 index 1, Q0 index 2, Q1 index 1, Q1 index 2
+  mode_op_t         op_dequant;
+  logic [3:0][15:0] level;
+
+  assign op_dequant = op_q[set_q[DEQUANT_IN]];
+
+  rdoq_dequant #(.COUNT(4)) u_dequant (
+    .clk     (clk),
+    .rst     (rst),
+    .stall   (stall),
+    .scan_en (scan_en),
+    .valid   (valid[DEQUANT_IN+2:DEQUANT_IN]),
+    .base    (base_q[DEQUANT_IN]),
+    .offset  ({offset_q[DEQUANT_IN][2:1], offset_q[DEQUANT_IN][0], 2'd0}),
+    .quant1  (4'b1100),
+    .zero    (4'b0000),
+    .neg     (neg_q[DEQUANT_IN]),
+    .ls      (op_dequant.ls),
+    .shift   (op_dequant.dq_shift),
+    .level   (level)
+  );
+
+  // branch costs
+  mode_op_t              op_branch;
+  logic [3:0][1:0][20:0] branch;
+  logic [3:0][21:0]      diff;
+  logic [3:0][1:0][10:0] branch_rate;
+  logic [3:0][1:0][1:0]  branch_cand;
+
+  assign op_branch = op_q[set_q[BRANCH_IN]];
+
+  rdoq_branch u_branch (
+    .clk        (clk),
+    .rst        (rst),
+    .stall      (stall),
+    .scan_en    (scan_en),
+    .valid      (valid[BRANCH_IN+8:BRANCH_IN]),
+    .mode       (2'(MODE)),
+    .csign      (op_branch.csign),
+    .cost_shift (op_branch.cost_shift),
+    .lambda     (op_branch.lambda),
+    .cb         (cb_q[BRANCH_IN]),
+    .cr         (cr_q[BRANCH_IN]),
+    .level      (level),
+    .base       (base_q[BRANCH_IN]),
+    .offset     (offset_q[BRANCH_IN]),
+    .rate_row   (rate_row),
+    .branch     (branch),
+    .diff       (diff),
+    .rate       (branch_rate),
+    .cand       (branch_cand)
+  );
+
+  // add-compare-select
+  logic [3:0][23:0] cost;
+  logic [3:0][20:0] rate_sum;
+  logic [3:0]       pick;
+  logic [3:0][1:0]  cand;
+
+  rdoq_acs u_acs (
+    .clk       (clk),
+    .rst       (rst),
+    .stall     (stall),
+    .scan_en   (scan_en),
+    .in_valid  (valid[ACS_IN]),
+    .in_first  (first_q[ACS_IN]),
+    .in_branch (branch),
+    .in_diff   (diff),
+    .in_rate   (branch_rate),
+    .in_cand   (branch_cand),
+    .cost      (cost),
+    .rate_sum  (rate_sum),
+    .pick      (pick),
+    .cand      (cand)
+  );
+
+  // survivor record of the position: {0, candidate, predecessor} per state
+  logic [15:0] record;
+  logic [1:0]  slot;
+
+  always_comb begin
+    for (int next = 0; next < 4; next++)
+      record[4*next +: 4] = {1'b0, cand[next], pick[next]};
+  end
+
+  assign slot = first_q[ACS_OUT] ? 2'd3 : slot_q;
+
+  // final state: least path cost, ties to the lower state
+  logic [1:0] final_state;
+
+  always_comb begin
+    logic le [4][4];
+    final_state = 2'd0;
+    for (int a = 0; a < 4; a++)
+      for (int b = a + 1; b < 4; b++)
+        le[a][b] = (cost[a] <= cost[b]);
+    for (int a = 3; a >= 0; a--) begin
+      logic chosen;
+      chosen = 1'b1;
+      for (int b = 0; b < 4; b++) begin
+        if (b < a)
+          chosen = chosen & ~le[b][a];
+        else if (b > a)
+          chosen = chosen & le[a][b];
+      end
+      if (chosen)
+        final_state = 2'(a);
+    end
+  end
+
+  // packing and the TU result
+  logic clk_pack;
+  logic clk_final;
+
+  rdoq_clkgate u_gate_pack (.clk(clk), .en((~stall & valid[ACS_OUT]) | rst), .scan_en(scan_en), .gclk(clk_pack));
+  rdoq_clkgate u_gate_final (.clk(clk), .en((~stall & valid[ACS_OUT] & last_q[ACS_OUT]) | rst), .scan_en(scan_en), .gclk(clk_final));
+
+  always_ff @(posedge clk_pack) begin
+    surv_wdata[16*slot +: 16] <= record;
+    surv_bank <= bank_q[set_q[ACS_OUT]];
+  end
+
+  always_ff @(posedge clk_final) begin
+    done_state <= final_state;
+    done_rate <= rate_sum[final_state];
+  end
+
+  always_ff @(posedge clk_ctrl) begin
+    if (rst) begin
+      valid <= '0;
+      slot_q <= 2'd0;
+      surv_addr <= 8'd0;
+      surv_we <= 1'b0;
+      final_q <= 1'b0;
+      done <= 1'b0;
+    end else begin
+      valid <= {valid[ACS_OUT-1:0], bc_valid};
+      surv_we <= valid[ACS_OUT] & (slot == 2'd0);
+      final_q <= valid[ACS_OUT] & last_q[ACS_OUT];
+      done <= final_q;
+      if (valid[ACS_OUT]) begin
+        slot_q <= slot - 2'd1;
+        if (first_q[ACS_OUT])
+          surv_addr <= start_word_q[set_q[ACS_OUT]];
+        else if (slot == 2'd3)
+          surv_addr <= surv_addr - 8'd1;
+      end
+    end
+  end
+
+endmodule

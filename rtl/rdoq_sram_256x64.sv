@@ -1,0 +1,49 @@
+// 256x64 SRAM wrapper with read-data capture
+module rdoq_sram_256x64 (
+  input  logic         clk,
+  input  logic         stall,
+  input  logic         scan_en,
+  input  logic         req,
+  input  logic         we,
+  input  logic [7:0]   addr,
+  input  logic [63:0]  wdata,
+  output logic [63:0]  rdata
+);
+
+  logic         enable;
+  logic         read_done;
+  logic         capture_clk;
+  logic [63:0]  macro_rdata;
+  logic [63:0]  held_rdata;
+
+  assign enable = req & ~stall & ~scan_en;
+
+  fakeram_256x64 u_macro (
+    .rd_out  (macro_rdata),
+    .addr_in (addr),
+    .we_in   (we),
+    .wd_in   (wdata),
+    .clk     (clk),
+    .ce_in   (enable)
+  );
+
+  // The macro drives X after a cycle without an enabled read, so the word is
+  // captured in the cycle after every read, whether or not that cycle stalls.
+  always_ff @(posedge clk) begin
+    read_done <= enable & ~we;
+  end
+
+  rdoq_clkgate u_capture_gate (
+    .clk     (clk),
+    .en      (read_done),
+    .scan_en (scan_en),
+    .gclk    (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    held_rdata <= macro_rdata;
+  end
+
+  assign rdata = read_done ? macro_rdata : held_rdata;
+
+endmodule
