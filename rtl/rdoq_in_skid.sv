@@ -1,10 +1,10 @@
 // West interface: two-entry skid buffer, TU tracking at the port, in_ready
 //
-// The port side runs in every cycle. It follows the TU at the port, drops
-// misplaced beats before they enter the buffer, and forms the input half of
+// The port side runs in every cycle, follows the TU at the port, drops
+// misplaced beats before they enter the buffer and forms the input half of
 // the stall. The sequencer pops the head in unstalled cycles, and the second
-// entry takes the beat in flight when a stall starts. in_ready for a TU's
-// last data beat and for a header also waits for the sequencer's go-ahead.
+// entry takes the beat in flight when a stall starts. in_ready for a header
+// or for a TU's last data beat also waits for the sequencer's go-ahead.
 module rdoq_in_skid (
   input  logic         clk,
   input  logic         rst,
@@ -155,5 +155,8 @@ module rdoq_in_skid (
   end
 
   assert property (@(posedge clk) disable iff (rst) !(push && second_valid && !pop));
+
+  // The schedule has taken the previous TU before its successor's last beat
+  assert property (@(posedge clk) disable iff (rst) !(take_last && last_seen));
 
 endmodule

@@ -44,9 +44,9 @@ module rdoq_lane
   localparam int ACS_OUT = 19;
 
   // operand sets
-  mode_op_t op_q [2];
-  logic     bank_q [2];
-  logic [7:0] start_word_q [2];
+  mode_op_t [1:0]  op_q;
+  logic [1:0]      bank_q;
+  logic [1:0][7:0] start_word_q;
 
   for (genvar set = 0; set < 2; set++) begin : g_set
     logic clk_op;
@@ -74,14 +74,14 @@ module rdoq_lane
   rdoq_clkgate u_gate_ctrl (.clk(clk), .en(~stall | rst), .scan_en(scan_en), .gclk(clk_ctrl));
 
   // pairs and their set, first and last flags beside the units
-  logic [ACS_OUT:0]     set_q;
-  logic [ACS_OUT:0]     first_q;
-  logic [ACS_OUT:0]     last_q;
-  logic [15:0]          cb_q [BRANCH_IN+1];
-  logic [15:0]          cr_q [BRANCH_IN+1];
-  logic                 neg_q [CAND_IN:DEQUANT_IN];
-  logic [14:0]          base_q [DEQUANT_IN:BRANCH_IN];
-  logic [2:0][1:0]      offset_q [DEQUANT_IN:BRANCH_IN];
+  logic [ACS_OUT:0]                   set_q;
+  logic [ACS_OUT:0]                   first_q;
+  logic [ACS_OUT:0]                   last_q;
+  logic [BRANCH_IN:0][15:0]           cb_q;
+  logic [BRANCH_IN:0][15:0]           cr_q;
+  logic [DEQUANT_IN:CAND_IN]          neg_q;
+  logic [BRANCH_IN:DEQUANT_IN][14:0]  base_q;
+  logic [BRANCH_IN:DEQUANT_IN][2:0][1:0] offset_q;
 
   logic clk_bc;
 
@@ -177,7 +177,7 @@ module rdoq_lane
     .scan_en (scan_en),
     .valid   (valid[DEQUANT_IN+2:DEQUANT_IN]),
     .base    (base_q[DEQUANT_IN]),
-    .offset  ({offset_q[DEQUANT_IN][2:1], offset_q[DEQUANT_IN][0], 2'd0}),
+    .offset  ({offset_q[DEQUANT_IN], 2'd0}),
     .quant1  (4'b1100),
     .zero    (4'b0000),
     .neg     (neg_q[DEQUANT_IN]),

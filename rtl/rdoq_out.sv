@@ -77,8 +77,9 @@ module rdoq_out (
   assign spare_load = ~head_free & take;
   assign record_load = rec_valid & ~stall;
 
-  // clock gates; the buffer does not look at the stall, since it must
-  // drain to the port while the pipeline is frozen
+  // clock gates
+  // The stall does not close these gates, because the buffer must drain to
+  // the port while the pipeline is frozen.
   rdoq_clkgate u_gate_control (
     .clk     (clk),
     .en      (head_free | spare_load | record_load | (out_valid & ~head_shown) | rst),
@@ -134,8 +135,11 @@ module rdoq_out (
   end
 
   // head entry, fed from the spare entry first
+  // out_last is a control output, so it is reset with the occupancy flags
   always_ff @(posedge clk_head) begin
-    if (spare_valid) begin
+    if (rst) begin
+      out_last <= 1'b0;
+    end else if (spare_valid) begin
       out_data <= spare_data;
       out_last <= spare_last;
       head_tag <= spare_tag;

@@ -40,7 +40,7 @@ module rdoq_rate_table
   logic [639:0]         pending;
   logic [639:0]         working;
   logic                 build_clk;
-  logic                 build_bank_q;
+  logic                 shift_bank;
   logic [15:0]          lambda;
   logic                 select_valid;
   logic [3:0]           select_group;
@@ -131,7 +131,7 @@ module rdoq_rate_table
 
   always_ff @(posedge build_clk) begin
     if (build_start) begin
-      build_bank_q <= build_bank;
+      shift_bank <= build_bank;
       lambda <= build_lambda;
       select_group <= 4'd0;
     end else begin
@@ -160,19 +160,19 @@ module rdoq_rate_table
     .gclk    (product_clk)
   );
 
-  always_ff @(posedge product_clk) begin
-    for (int j = 0; j < 4; j++) begin
-      product_rate[j] <= selected[j];
-      part_high[j] <= lambda * selected[j][9:5];
-      part_low[j] <= lambda * selected[j][4:0];
-    end
-  end
+  for (genvar j = 0; j < 4; j++) begin : g_product
+    logic [9:0] entry;
 
-  always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      new_group[j].rate = product_rate[j];
-      new_group[j].lrate = part_high[j] + 21'(part_low[j][20:5]) + 21'(part_low[j][4]);
+    assign entry = selected[j];
+
+    always_ff @(posedge product_clk) begin
+      product_rate[j] <= entry;
+      part_high[j] <= lambda * entry[9:5];
+      part_low[j] <= lambda * entry[4:0];
     end
+
+    assign new_group[j].rate = product_rate[j];
+    assign new_group[j].lrate = part_high[j] + 21'(part_low[j][20:5]) + 21'(part_low[j][4]);
   end
 
   // Bank shift registers: group 15 takes the new entries, so after 16
@@ -180,7 +180,7 @@ module rdoq_rate_table
   for (genvar b = 0; b < 2; b++) begin : g_bank
     rdoq_clkgate u_bank_gate (
       .clk     (clk),
-      .en      ((~stall & shift_valid & (build_bank_q == 1'(b))) | rst),
+      .en      ((~stall & shift_valid & (shift_bank == 1'(b))) | rst),
       .scan_en (scan_en),
       .gclk    (bank_clk[b])
     );
@@ -202,14 +202,22 @@ module rdoq_rate_table
     .gclk    (row_clk)
   );
 
-  always_ff @(posedge row_clk) begin
-    for (int s = 0; s < 4; s++) begin
-      rate_row[4*s +: 4] <= bank[lookup_bank][4*s + 32'(lookup_class)];
+  for (genvar s = 0; s < 4; s++) begin : g_row_state
+    for (genvar l = 0; l < 4; l++) begin : g_row_level
+      rate_entry_t choice [8];
+
+      for (genvar c = 0; c < 8; c++) begin : g_choice
+        assign choice[c] = bank[c / 4][4*s + c % 4][l];
+      end
+
+      always_ff @(posedge row_clk) begin
+        rate_row[4*s + l] <= choice[{lookup_bank, lookup_class}];
+      end
     end
   end
 
   // A lane never reads a bank that is being rebuilt
   assert property (@(posedge clk) disable iff (rst)
-    !(lookup_valid && shift_valid && lookup_bank == build_bank_q));
+    !(lookup_valid && shift_valid && lookup_bank == shift_bank));
 
 endmodule

@@ -45,12 +45,12 @@ module rdoq_recon
   end
 
   // pair, selection and operands beside the units
-  logic [15:0] cb_q [REBUILD_IN+1];
-  logic [15:0] cr_q [REBUILD_IN+1];
-  logic [1:0]  state_q [DEQUANT_IN+1];
-  logic [1:0]  cand_q [DEQUANT_IN+1];
-  mode_op_t    op_q [REBUILD_IN+1];
-  logic        neg_q [CAND_IN:DEQUANT_IN];
+  logic [REBUILD_IN:0][15:0]  cb_q;
+  logic [REBUILD_IN:0][15:0]  cr_q;
+  logic [DEQUANT_IN:0][1:0]   state_q;
+  logic [DEQUANT_IN:0][1:0]   cand_q;
+  mode_op_t [REBUILD_IN:0]    op_q;
+  logic [DEQUANT_IN:CAND_IN]  neg_q;
 
   assign cb_q[0] = in_cb;
   assign cr_q[0] = in_cr;
@@ -155,7 +155,7 @@ module rdoq_recon
   logic        clk_level2;
   logic [14:0] magnitude_q;
   logic        level_neg_q;
-  logic [15:0] level_q [DEQUANT_IN+2:LAST];
+  logic [LAST:DEQUANT_IN+2][15:0] level_q;
 
   rdoq_clkgate u_gate_level1 (.clk(clk), .en((~stall & valid[DEQUANT_IN]) | rst), .scan_en(scan_en), .gclk(clk_level1));
   rdoq_clkgate u_gate_level2 (.clk(clk), .en((~stall & valid[DEQUANT_IN+1]) | rst), .scan_en(scan_en), .gclk(clk_level2));
@@ -229,8 +229,8 @@ module rdoq_recon
   logic        clk_s10;
   logic [15:0] abs_major_q;
   logic [15:0] abs_minor_q;
-  logic [15:0] cb_rebuilt_q [SQUARE_IN:LAST];
-  logic [15:0] cr_rebuilt_q [SQUARE_IN:LAST];
+  logic [LAST:SQUARE_IN][15:0] cb_rebuilt_q;
+  logic [LAST:SQUARE_IN][15:0] cr_rebuilt_q;
 
   rdoq_clkgate u_gate_s10 (.clk(clk), .en((~stall & valid[REBUILD_IN]) | rst), .scan_en(scan_en), .gclk(clk_s10));
 

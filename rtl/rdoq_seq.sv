@@ -1,14 +1,12 @@
 // Sequencer: header decode, buffer rotation, trellis schedule and broadcast
 //
-// Headers and data beats are popped from the west skid in unstalled cycles.
 // A header claims the next of the three coefficient buffers and a lambda*R
-// bank, and its decoded operands stay beside that buffer until the
-// backtrace is done with it. Once a TU's last beat has crossed the port, the
-// reader walks its buffer from position N-1 down to 0 and broadcasts one pair
-// a cycle to the lanes, and the lanes' done starts the backtrace. Every step
-// after the last beat sits at a fixed offset, and the down-counters below
-// let the port take a last beat only when all of those steps will find
-// their resource free.
+// bank, and its decoded operands stay beside that buffer until the backtrace
+// is done with it. Once a TU's last beat has crossed the port, the reader
+// walks the buffer from position N-1 down to 0 and broadcasts one pair a
+// cycle, and the lanes' done starts the backtrace. Every step after the last
+// beat sits at a fixed offset, and the down-counters let the port take a last
+// beat only when each of those steps will find its resource free.
 module rdoq_seq
   import rdoq_pkg::*;
 (
@@ -81,21 +79,6 @@ module rdoq_seq
     return (ptr == 2'd2) ? 2'd0 : ptr + 2'd1;
   endfunction
 
-  function automatic mode_op_t [2:0] mode_ops(input tu_desc_t desc);
-    mode_op_t [2:0] ops;
-    for (int m = 0; m < 3; m++) begin
-      ops[m].mode = 2'(m + 1);
-      ops[m].csign = desc.csign;
-      ops[m].cost_shift = desc.cost_shift;
-      ops[m].lambda = desc.lambda;
-      ops[m].ls = desc.quant[m].ls;
-      ops[m].qs = desc.quant[m].qs;
-      ops[m].dq_shift = desc.quant[m].dq_shift;
-      ops[m].q_shift = desc.quant[m].q_shift;
-    end
-    return ops;
-  endfunction
-
   // Counter loads, in unstalled cycles from the cycle after go: the op set
   // is free once the TU's last pair has left the lanes, and the survivor
   // banks, the buffer and the backtrace once the backtrace takes its next start
@@ -106,23 +89,25 @@ module rdoq_seq
   logic            data_pop;
   logic [1:0]      fill_ptr;
   logic [1:0]      fill_next;
-  logic            fill_par;
+  logic            fill_parity;
   logic [7:0]      beat_addr;
   logic [2:0]      buf_busy;
   logic [1:0]      bank_busy;
   logic            fill_clk;
   tu_desc_t        header;
-  tu_desc_t [2:0]  desc;
+  tu_desc_t        desc [3];
+  tu_desc_t        next_tu;
+  tu_desc_t        read_tu;
 
   logic            go;
-  logic            rd_active;
-  logic            rd_first;
-  logic [9:0]      rd_pos;
-  logic [1:0]      rd_ptr;
-  logic            rd_par;
-  logic            rd_req;
+  logic            read_active;
+  logic            read_first;
+  logic [9:0]      read_pos;
+  logic [1:0]      read_ptr;
+  logic            read_parity;
+  logic            read_req;
   logic [1:0]      next_ptr;
-  logic            next_par;
+  logic            next_parity;
   logic [2:0]      next_size;
   logic            reader_clk;
 
@@ -144,20 +129,20 @@ module rdoq_seq
   logic             timer_clk;
 
   logic [1:0]      bt_ptr;
-  logic            bt_par;
+  logic            bt_parity;
   logic [10:0]     bt_left;
   logic            bt_release;
   logic            bt_clk;
-  logic [1:0]      bt_read_ptr;
-  logic            bt_read_clk;
   tu_desc_t        bt_tu;
   logic [2:0]      bt_size;
 
   logic            lookup_last;
 
   // Header decode
-  assign hdr_pop = head_valid & head_hdr & ~stall;
-  assign data_pop = head_valid & ~head_hdr & ~stall;
+  // The stall reaches only gate enables here, since every register below
+  // sits behind a gate that closes in a stalled cycle.
+  assign hdr_pop = head_valid & head_hdr;
+  assign data_pop = head_valid & ~head_hdr;
   assign fill_next = next_buf(fill_ptr);
 
   assign header.log2w_m2 = head_data[1:0];
@@ -167,16 +152,23 @@ module rdoq_seq
   assign header.lambda = head_data[48:33];
 
   for (genvar m = 0; m < 3; m++) begin : g_qparams
+    logic [6:0]        ls;
+    logic [14:0]       qs;
+    logic signed [5:0] dq_shift;
+    logic [5:0]        q_shift;
+
     rdoq_qparams u_qparams (
       .qp          (head_data[7*m+7 +: 7]),
       .log2w_m2    (head_data[1:0]),
       .log2h_m2    (head_data[3:2]),
       .bitdepth_m8 (head_data[5:4]),
-      .ls          (header.quant[m].ls),
-      .qs          (header.quant[m].qs),
-      .dq_shift    (header.quant[m].dq_shift),
-      .q_shift     (header.quant[m].q_shift)
+      .ls          (ls),
+      .qs          (qs),
+      .dq_shift    (dq_shift),
+      .q_shift     (q_shift)
     );
+
+    assign header.quant[m] = {ls, qs, dq_shift, q_shift};
   end
 
   // Input side: buffer and bank claims, beat address
@@ -187,17 +179,19 @@ module rdoq_seq
     .gclk    (fill_clk)
   );
 
+  // Each pointer names the buffer of its latest TU, so the first TU after a
+  // reset takes buffer 0 and bank 0.
   always_ff @(posedge fill_clk) begin
     if (rst) begin
       fill_ptr <= 2'd2;
-      fill_par <= 1'b1;
+      fill_parity <= 1'b1;
       beat_addr <= 8'd0;
       buf_busy <= 3'b000;
       bank_busy <= 2'b00;
     end else begin
       if (hdr_pop) begin
         fill_ptr <= fill_next;
-        fill_par <= ~fill_par;
+        fill_parity <= ~fill_parity;
         beat_addr <= 8'd0;
       end else if (data_pop) begin
         beat_addr <= beat_addr + 8'd1;
@@ -210,7 +204,7 @@ module rdoq_seq
         end
       end
       for (int k = 0; k < 2; k++) begin
-        if (hdr_pop && fill_par != 1'(k)) begin
+        if (hdr_pop && fill_parity != 1'(k)) begin
           bank_busy[k] <= 1'b1;
         end else if (lookup_valid && lookup_last && lookup_bank == 1'(k)) begin
           bank_busy[k] <= 1'b0;
@@ -219,10 +213,10 @@ module rdoq_seq
     end
   end
 
-  assign hdr_ok = ~buf_busy[fill_next] & ~bank_busy[~fill_par] & (build_left == 5'd0);
+  assign hdr_ok = ~buf_busy[fill_next] & ~bank_busy[~fill_parity] & (build_left == 5'd0);
 
   assign build_start = hdr_pop;
-  assign build_bank = ~fill_par;
+  assign build_bank = ~fill_parity;
   assign build_lambda = header.lambda;
 
   // Operands of each buffer's TU
@@ -232,7 +226,7 @@ module rdoq_seq
 
     rdoq_clkgate u_desc_gate (
       .clk     (clk),
-      .en      ((hdr_pop & (fill_next == 2'(b))) | rst),
+      .en      ((~stall & hdr_pop & (fill_next == 2'(b))) | rst),
       .scan_en (scan_en),
       .gclk    (desc_clk)
     );
@@ -253,13 +247,14 @@ module rdoq_seq
   assign buf_wr_data = head_data;
 
   // Reader: loads one cycle after go, reads a word every fourth pair
-  assign next_ptr = next_buf(rd_ptr);
-  assign next_par = ~rd_par;
-  assign next_size = 3'(desc[next_ptr].log2w_m2) + 3'(desc[next_ptr].log2h_m2);
+  assign next_ptr = next_buf(read_ptr);
+  assign next_parity = ~read_parity;
+  assign next_tu = desc[next_ptr];
+  assign next_size = 3'(next_tu.log2w_m2) + 3'(next_tu.log2h_m2);
 
   rdoq_clkgate u_reader_gate (
     .clk     (clk),
-    .en      ((~stall & (last_go | go | rd_active)) | rst),
+    .en      ((~stall & (last_go | go | read_active)) | rst),
     .scan_en (scan_en),
     .gclk    (reader_clk)
   );
@@ -267,52 +262,56 @@ module rdoq_seq
   always_ff @(posedge reader_clk) begin
     if (rst) begin
       go <= 1'b0;
-      rd_active <= 1'b0;
-      rd_ptr <= 2'd2;
-      rd_par <= 1'b1;
+      read_active <= 1'b0;
+      read_ptr <= 2'd2;
+      read_parity <= 1'b1;
       op_load <= 1'b0;
     end else begin
       go <= last_go;
       op_load <= go;
       if (go) begin
-        rd_active <= 1'b1;
-        rd_ptr <= next_ptr;
-        rd_par <= next_par;
-      end else if (rd_pos == 10'd0) begin
-        rd_active <= 1'b0;
+        read_active <= 1'b1;
+        read_ptr <= next_ptr;
+        read_parity <= next_parity;
+      end else if (read_pos == 10'd0) begin
+        read_active <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge reader_clk) begin
     if (go) begin
-      rd_pos <= 10'((11'd16 << next_size) - 11'd1);
-      rd_first <= 1'b1;
+      read_pos <= 10'((11'd16 << next_size) - 11'd1);
+      read_first <= 1'b1;
     end else begin
-      rd_pos <= rd_pos - 10'd1;
-      rd_first <= 1'b0;
+      read_pos <= read_pos - 10'd1;
+      read_first <= 1'b0;
     end
   end
 
-  assign rd_req = rd_active & (rd_pos[1:0] == 2'd3);
+  assign read_req = read_active & (read_pos[1:0] == 2'd3);
 
-  assign op_set = rd_par;
-  assign op_bank = rd_par;
-  assign op_mode = mode_ops(desc[rd_ptr]);
+  assign op_set = read_parity;
+  assign op_bank = read_parity;
+  assign read_tu = desc[read_ptr];
+
+  for (genvar m = 0; m < 3; m++) begin : g_op_mode
+    assign op_mode[m] = {2'(m + 1), read_tu.csign, read_tu.cost_shift, read_tu.lambda, read_tu.quant[m]};
+  end
 
   // Buffer read ports: the reader's buffer or the backtrace's
   for (genvar b = 0; b < 3; b++) begin : g_buf_read
     logic reader_owns;
 
-    assign reader_owns = rd_active & (rd_ptr == 2'(b));
-    assign buf_rd_en[b] = (rd_req & reader_owns) | (bt_coef_re & (bt_ptr == 2'(b)));
-    assign buf_rd_addr[b] = reader_owns ? rd_pos[9:2] : bt_coef_addr;
+    assign reader_owns = read_active & (read_ptr == 2'(b));
+    assign buf_rd_en[b] = (read_req & reader_owns) | (bt_coef_re & (bt_ptr == 2'(b)));
+    assign buf_rd_addr[b] = reader_owns ? read_pos[9:2] : bt_coef_addr;
   end
 
   // Pair stage: the word arrives from the buffer
   rdoq_clkgate u_pair_gate (
     .clk     (clk),
-    .en      ((~stall & (rd_active | pair_valid)) | rst),
+    .en      ((~stall & (read_active | pair_valid)) | rst),
     .scan_en (scan_en),
     .gclk    (pair_clk)
   );
@@ -321,16 +320,16 @@ module rdoq_seq
     if (rst) begin
       pair_valid <= 1'b0;
     end else begin
-      pair_valid <= rd_active;
+      pair_valid <= read_active;
     end
   end
 
   always_ff @(posedge pair_clk) begin
-    pair_first <= rd_first;
-    pair_last <= rd_pos == 10'd0;
-    pair_pos <= rd_pos;
-    pair_ptr <= rd_ptr;
-    pair_set <= rd_par;
+    pair_first <= read_first;
+    pair_last <= read_pos == 10'd0;
+    pair_pos <= read_pos;
+    pair_ptr <= read_ptr;
+    pair_set <= read_parity;
   end
 
   assign pair_word = buf_rd_data[pair_ptr];
@@ -437,7 +436,7 @@ module rdoq_seq
       bt_next_left <= '0;
     end else begin
       for (int k = 0; k < 2; k++) begin
-        if (go && next_par == 1'(k)) begin
+        if (go && next_parity == 1'(k)) begin
           ops_left[k] <= 11'((16 << next_size) + OPS_HOLD);
           surv_left[k] <= 12'((28 << next_size) + BT_HOLD);
         end else begin
@@ -457,16 +456,16 @@ module rdoq_seq
   // first unstalled cycle after it at the earliest. Counted from now, the
   // reader then loads in the second unstalled cycle, the first pair reaches
   // the lanes in the fourth, and its rate row is read in the (RATE_LEAD + 3)th.
-  assign last_ok = (~rd_active | (rd_pos <= 10'd1))
-                 & (ops_left[next_par] <= 11'd2)
+  assign last_ok = (~read_active | (read_pos <= 10'd1))
+                 & (ops_left[next_parity] <= 11'd2)
                  & (build_left <= 5'(RATE_LEAD + 3))
-                 & (surv_left[next_par] <= 12'd4)
+                 & (surv_left[next_parity] <= 12'd4)
                  & (bt_next_left <= 12'((16 << next_size) + LANE_DEPTH + 4));
 
   // Backtrace start, one cycle after the lanes' done
   assign bt_tu = desc[bt_ptr];
   assign bt_size = 3'(bt_tu.log2w_m2) + 3'(bt_tu.log2h_m2);
-  assign bt_release = ~stall & (bt_left == 11'd1);
+  assign bt_release = bt_left == 11'd1;
 
   rdoq_clkgate u_bt_gate (
     .clk     (clk),
@@ -479,13 +478,13 @@ module rdoq_seq
     if (rst) begin
       bt_start <= 1'b0;
       bt_ptr <= 2'd2;
-      bt_par <= 1'b1;
+      bt_parity <= 1'b1;
       bt_left <= 11'd0;
     end else begin
       bt_start <= lane_done[0];
       if (lane_done[0]) begin
         bt_ptr <= next_buf(bt_ptr);
-        bt_par <= ~bt_par;
+        bt_parity <= ~bt_parity;
       end
       if (bt_start) begin
         bt_left <= 11'((12 << bt_size) + BT_BUSY0 - 1);
@@ -500,33 +499,25 @@ module rdoq_seq
   assign bt_desc.log2w_m2 = bt_tu.log2w_m2;
   assign bt_desc.log2h_m2 = bt_tu.log2h_m2;
   assign bt_desc.coef_buf = bt_ptr;
-  assign bt_desc.bank = bt_par;
-  assign bt_desc.op = mode_ops(bt_tu);
+  assign bt_desc.bank = bt_parity;
 
-  // Read data goes back from the buffer of the backtrace's last read
-  rdoq_clkgate u_bt_read_gate (
-    .clk     (clk),
-    .en      ((~stall & bt_coef_re) | rst),
-    .scan_en (scan_en),
-    .gclk    (bt_read_clk)
-  );
-
-  always_ff @(posedge bt_read_clk) begin
-    bt_read_ptr <= bt_ptr;
+  for (genvar m = 0; m < 3; m++) begin : g_bt_op
+    assign bt_desc.op[m] = {2'(m + 1), bt_tu.csign, bt_tu.cost_shift, bt_tu.lambda, bt_tu.quant[m]};
   end
 
-  assign bt_coef_rdata = buf_rd_data[bt_read_ptr];
+  // The backtrace has read its last word before it takes the next start
+  assign bt_coef_rdata = buf_rd_data[bt_ptr];
 
   // Resources are never claimed twice
   assert property (@(posedge clk) disable iff (rst)
-    !hdr_pop || (!buf_busy[fill_next] && !bank_busy[~fill_par] && build_left == 5'd0));
+    !(hdr_pop && !stall) || (!buf_busy[fill_next] && !bank_busy[~fill_parity] && build_left == 5'd0));
 
   assert property (@(posedge clk) disable iff (rst)
-    !hdr_pop || (!(rd_active && rd_ptr == fill_next) && !(bt_busy && bt_ptr == fill_next)));
+    !(hdr_pop && !stall) || (!(read_active && read_ptr == fill_next) && !(bt_busy && bt_ptr == fill_next)));
 
   assert property (@(posedge clk) disable iff (rst)
-    !(go && !stall) || ((!rd_active || rd_pos == 10'd0) && ops_left[next_par] <= 11'd1
-                        && surv_left[next_par] <= 12'd3 && buf_busy[next_ptr]));
+    !(go && !stall) || ((!read_active || read_pos == 10'd0) && ops_left[next_parity] <= 11'd1
+                        && surv_left[next_parity] <= 12'd3 && buf_busy[next_ptr]));
 
   assert property (@(posedge clk) disable iff (rst)
     !(lane_done[0] && !stall) || (bt_left <= 11'd1 && !bt_start));

@@ -541,9 +541,9 @@ module rdoq_tb;
       err_rising = 1'b0;
     end
 
-    // A stall event stops the pipeline at the next edge. A TU's latency counts the edges at which the
-    // pipeline moves, from the one where its last beat crosses to the one before its first output beat
-    // is offered, so the events from the cycle before the first of these to the cycle before the last.
+    // A stall event stops the pipeline at the next edge. A TU's latency is the number of edges at which
+    // the pipeline moves, from the edge where its last beat crosses to the edge before its first output
+    // beat is offered, because the east skid runs in every cycle.
     stall_event = (out_valid && !out_ready) || (west_open && in_ready && !in_valid);
     stall_base = stall_count - last_stall_event;
 
@@ -595,23 +595,22 @@ module rdoq_tb;
           first_beat_edges.push_back(edge_count);
           due_offered = 1'b1;
         end
-      end
-      if (due_tu.size() > 0 && out_ready) begin
-        tu = due_tu[0];
-        want = expected[tu_first_expected[tu] + due_beat][390:0];
-        if (seen !== want) report_beat(tu, due_beat, want, seen);
-        beats_checked++;
-        due_beat++;
-        if (due_beat == tu_size[tu] / 4) begin
-          void'(due_tu.pop_front());
-          void'(due_edge.pop_front());
-          void'(due_stalls.pop_front());
-          due_beat = 0;
-          due_offered = 1'b0;
-          tus_out++;
-          if (rst_n && reset_unconfirmed) begin
-            resets_confirmed++;
-            reset_unconfirmed = 1'b0;
+        if (out_ready) begin
+          want = expected[tu_first_expected[tu] + due_beat][390:0];
+          if (seen !== want) report_beat(tu, due_beat, want, seen);
+          beats_checked++;
+          due_beat++;
+          if (due_beat == tu_size[tu] / 4) begin
+            void'(due_tu.pop_front());
+            void'(due_edge.pop_front());
+            void'(due_stalls.pop_front());
+            due_beat = 0;
+            due_offered = 1'b0;
+            tus_out++;
+            if (rst_n && reset_unconfirmed) begin
+              resets_confirmed++;
+              reset_unconfirmed = 1'b0;
+            end
           end
         end
       end
