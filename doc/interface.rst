@@ -233,14 +233,19 @@ before:
      - L(N), cycles
    * - general
      - 3N/2 + L0
+   * - 16, 32, 64, 128, 256, 512
+     - 88, 112, 160, 256, 448, 832
    * - 1024 (32x32)
-     - at most 2,150
+     - 1,600 (limit 2,150)
 
-L0 is a constant of the implementation and is given in ``spec.rst``. Back to
+L0 is 64. It is the sum of the sequencer's start-up (5 cycles), the lane
+depth (22) and the backtrace's offset to its first beat (37). Back to
 back, 32x32 TUs leave at most every 1,040 cycles. The block holds
 ``in_ready`` low before the last data beat of a TU until the pipeline can take
 that TU without a wait, so a TU never waits inside the block.
-Holding ``in_ready`` low before a header works the same way.
+Holding ``in_ready`` low before a header works the same way. Inside a TU,
+``in_ready`` can also fall for a cycle or two after the pipeline has stopped,
+because the west skid then fills.
 
 Stall
 -----
@@ -264,7 +269,8 @@ Protocol errors
 
 A header beat where a data beat is due, or a data beat where a header is due,
 is a protocol error. The misplaced beat is taken (it crosses the port as usual)
-and dropped, and ``err_proto`` rises at the next edge and stays high until
+and dropped, and ``err_proto`` rises one edge after the one at which the beat
+crosses, and stays high until
 ``rst_n`` resets the ``clk`` domain.
 
 After a dropped header the current TU goes on taking data beats until it has
@@ -291,8 +297,8 @@ A commit is taken at a rising edge of ``ring_clk`` at which ``ring_commit`` is
 high, ``ring_shift`` is low and the ring is out of reset. Hold ``ring_commit``
 high for one ``ring_clk`` cycle. The commit copies the shadow register into
 the pending table in the ``clk`` domain. A TU uses the pending table as it is
-at the ``clk`` edge at which the TU's header crosses the west port, and keeps
-that table to its end.
+at the ``clk`` edge after the one at which the TU's header crosses the west
+port, and keeps that table to its end.
 
 Timing rules for the ring:
 
@@ -340,8 +346,9 @@ Resets
        Rate tables are kept.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
-     - The ring ignores ``ring_shift`` and ``ring_commit`` while in reset and
-       for two ``ring_clk`` edges after ``ring_rst_n`` rises. A commit that
+     - The ring ignores ``ring_shift`` and ``ring_commit`` from the third
+       ``ring_clk`` edge after ``ring_rst_n`` falls until the third edge after
+       it rises. Hold both low from the fall of ``ring_rst_n`` until then. A commit that
        has not yet reached the pending table may be lost. The shadow register
        keeps its contents. The ``clk`` domain keeps running.
 

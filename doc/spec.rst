@@ -309,7 +309,17 @@ the backtrace will each be ready exactly when the TU reaches them. It keeps a
 down-counter for each of these in unstalled cycles, so ``in_ready`` for the
 last beat is computed a cycle ahead from flops. From the last beat on, every
 step of the TU happens at a fixed offset, which makes the latency a constant
-L(N) = 3N/2 + L0.
+L(N) = 3N/2 + L0 with L0 = 64 (5 cycles of sequencer start-up, the lane
+depth of 22 and the backtrace's 37 cycles from its start to its first beat
+beyond the N/2 of the measure pass). For 32x32 that is 1,600 cycles.
+
+The last beat's crossing starts the schedule in the first unstalled cycle
+after it. The lanes' operand sets are loaded in the third cycle and the first
+pair is broadcast in the fifth. The backtrace starts one cycle after the
+lanes' ``done``. The working table is loaded at the edge after a header
+crosses, and the TU's lambda*R bank is ready 18 cycles after the sequencer
+takes the header: the build uses four 16x5 partial-product multipliers over
+three stages, because a full 16x10 multiply-add does not fit a cycle.
 
 Headers are taken only when a coefficient buffer and a lambda*R bank are free
 and the previous TU's bank has been built, because the working table is loaded
@@ -325,7 +335,8 @@ The stall is the port rule of ``interface.rst``: a cycle with ``out_valid``
 high and ``out_ready`` low, or with a TU open at the west port, ``in_ready``
 high and ``in_valid`` low, freezes the pipeline in the next cycle. The event is
 registered in stall flops at the middle of the die, one copy per region with
-keep attributes. Each copy drives only clock-gate enables and SRAM enables.
+keep attributes. The copies drive clock-gate enables, SRAM enables and the
+west skid's take of the next beat.
 The skid buffers hold the beat that is in flight when the stall starts, so two
 entries suffice on each side.
 
@@ -419,7 +430,7 @@ Backtrace: ``bt_start`` with ``bt_desc`` (size, coefficient buffer, survivor
 bank parity and the three modes' operands) in an unstalled cycle at or after
 the lanes' ``done``. It reads its coefficient buffer and the three survivor
 banks of that parity through read ports with one cycle of latency, presents
-its first output beat to ``rdoq_out`` ``BT_FIRST_BEAT`` cycles after
+its first output beat at the east port ``N/2 + BT_FIRST_BEAT`` cycles after
 ``bt_start``, and can take the next ``bt_start`` ``N/2 + N/4 + BT_BUSY0``
 cycles after this one.
 
