@@ -1,9 +1,9 @@
 // Add-compare-select of the four trellis states, one position a cycle, with
 // the rate sum of each survivor path moved by the same select. The lower
-// predecessor a wins over b when P[a] - P[b] <= Bn[b] - Bn[a]. We put
-// P[a], ~P[b] and the branch difference through one carry-save row, so the
-// decision is the sign of one sum, P[a] + ~P[b] + Bn[a] - Bn[b] < 0, found
-// beside the two path sums by a tree of two-bit magnitude compares.
+// predecessor a wins over b when P[a] - P[b] <= Bn[b] - Bn[a]. We pass P[a],
+// ~P[b] and Bn[a] - Bn[b] through one carry-save row, so the decision is the
+// sign of one sum, which a tree of two-bit magnitude compares finds beside the
+// two path sums.
 module rdoq_acs (
   input  logic                  clk,
   input  logic                  rst,
@@ -25,27 +25,25 @@ module rdoq_acs (
   localparam int LEAVES = WIDTH / 2;
   localparam int LEVELS = $clog2(LEAVES);
 
-  // Start of a TU and renormalisation act on the adder inputs. Clearing bit
-  // 23 of all four costs leaves their differences unchanged.
+  // The start of a TU and the renormalisation act on the adder inputs.
+  // Clearing bit 23 of all four costs leaves their differences unchanged.
   logic              all_high;
   logic [3:0][23:0]  cost_in;
   logic [3:0][20:0]  rate_in;
 
   assign all_high = cost[0][23] & cost[1][23] & cost[2][23] & cost[3][23];
 
-  always_comb begin
-    for (int state = 0; state < 4; state++) begin
-      if (in_first)
-        cost_in[state] = (state == 0) ? 24'd0 : 24'(1 << 22);
-      else
-        cost_in[state] = {cost[state][23] & ~all_high, cost[state][22:0]};
-      rate_in[state] = in_first ? 21'd0 : rate_sum[state];
-    end
+  for (genvar state = 0; state < 4; state++) begin : g_input
+    localparam logic [23:0] START = (state == 0) ? 24'd0 : 24'd1 << 22;
+
+    assign cost_in[state] = in_first ? START : {cost[state][23] & ~all_high, cost[state][22:0]};
+    assign rate_in[state] = in_first ? 21'd0 : rate_sum[state];
   end
 
   logic [3:0][23:0] next_cost;
   logic [3:0][20:0] next_rate;
   logic [3:0]       lower_wins;
+  logic [3:0][1:0]  next_cand;
 
   for (genvar next = 0; next < 4; next++) begin : g_state
     localparam int LOWER = 2 * (next & 1);
@@ -53,7 +51,7 @@ module rdoq_acs (
     localparam int LOWER_PARITY = next >> 1;
     localparam int UPPER_PARITY = 1 - LOWER_PARITY;
 
-    // carry-save row of P[a] + ~P[b] + (Bn[a] - Bn[b])
+    // carry-save row
     logic [WIDTH-1:0] row_a;
     logic [WIDTH-1:0] row_b;
     logic [WIDTH-1:0] row_c;
@@ -67,14 +65,15 @@ module rdoq_acs (
     assign carry_bits = (row_a & row_b) | (row_a & row_c) | (row_b & row_c);
 
     // The carry into the sign bit of sum + 2 * carry is set exactly when
-    // sum[24:0] > ~{carry[23:0], 0}, an unsigned compare.
+    // sum[24:0] > ~{carry[23:0], 0}. That is an unsigned compare, so no sign
+    // bits are flipped, and the sign follows from the top bits by XOR.
     logic [WIDTH-1:0] op1;
     logic [WIDTH-1:0] op2;
 
     assign op1 = {1'b0, sum_bits[WIDTH-2:0]};
     assign op2 = {1'b0, ~carry_bits[WIDTH-3:0], 1'b1};
 
-    // compare tree: leaves on bit pairs, then merges of neighbours
+    // compare tree
     logic [LEVELS:0][LEAVES-1:0] gt_node;
     logic [LEVELS:0][LEAVES-1:0] lt_node;
 
@@ -121,6 +120,7 @@ module rdoq_acs (
     assign sum_upper = cost_in[UPPER] + 24'(in_branch[UPPER][UPPER_PARITY]);
     assign next_cost[next] = lower_wins[next] ? sum_lower : sum_upper;
     assign next_rate[next] = lower_wins[next] ? rate_in[LOWER] + 21'(in_rate[LOWER][LOWER_PARITY]) : rate_in[UPPER] + 21'(in_rate[UPPER][UPPER_PARITY]);
+    assign next_cand[next] = lower_wins[next] ? in_cand[LOWER][LOWER_PARITY] : in_cand[UPPER][UPPER_PARITY];
   end
 
   logic clk_acs;
@@ -130,10 +130,8 @@ module rdoq_acs (
   always_ff @(posedge clk_acs) begin
     cost <= next_cost;
     rate_sum <= next_rate;
-    for (int next = 0; next < 4; next++) begin
-      pick[next] <= ~lower_wins[next];
-      cand[next] <= lower_wins[next] ? in_cand[2 * (next & 1)][next >> 1] : in_cand[2 * (next & 1) + 1][1 - (next >> 1)];
-    end
+    pick <= ~lower_wins;
+    cand <= next_cand;
   end
 
 endmodule

@@ -1,8 +1,8 @@
 // Candidate levels of both quantizers from the joint coefficient magnitude.
-// The product a * qs is split over two stages by the upper and lower byte of
-// qs. Every candidate but index 0 is base + offset with an offset of 0 to 2,
-// which lets the dequantizer share one multiply among them. Q0 index 1 is base
-// itself, and offset holds Q0 index 2, Q1 index 1 and Q1 index 2 in that order.
+// The product a * qs is spread over two stages by three 5-bit slices of qs.
+// Every candidate but index 0 is base plus an offset of 0 to 2, which lets the
+// dequantizer share one multiply. Q0 index 1 is base itself, and offset holds
+// Q0 index 2, Q1 index 1 and Q1 index 2 in that order.
 module rdoq_cand (
   input  logic                 clk,
   input  logic                 rst,
@@ -16,33 +16,35 @@ module rdoq_cand (
   output logic [2:0][1:0]      offset
 );
 
-  // stage 1: two partial products
-  logic        clk_s1;
-  logic [23:0] low_q;
-  logic [22:0] high_q;
+  // partial products
+  logic        clk_stage1;
+  logic [20:0] low_q;
+  logic [20:0] middle_q;
+  logic [20:0] high_q;
   logic [5:0]  q_shift_q1;
 
-  rdoq_clkgate u_gate_s1 (.clk(clk), .en((~stall & valid[0]) | rst), .scan_en(scan_en), .gclk(clk_s1));
+  rdoq_clkgate u_gate_stage1 (.clk(clk), .en((~stall & valid[0]) | rst), .scan_en(scan_en), .gclk(clk_stage1));
 
-  always_ff @(posedge clk_s1) begin
-    low_q <= mag * qs[7:0];
-    high_q <= mag * qs[14:8];
+  always_ff @(posedge clk_stage1) begin
+    low_q <= mag * qs[4:0];
+    middle_q <= mag * qs[9:5];
+    high_q <= mag * qs[14:10];
     q_shift_q1 <= q_shift;
   end
 
-  // stage 2: a * qs, below 2^30
-  logic        clk_s2;
+  // a * qs, below 2^30
+  logic        clk_stage2;
   logic [29:0] product_q;
   logic [5:0]  q_shift_q2;
 
-  rdoq_clkgate u_gate_s2 (.clk(clk), .en((~stall & valid[1]) | rst), .scan_en(scan_en), .gclk(clk_s2));
+  rdoq_clkgate u_gate_stage2 (.clk(clk), .en((~stall & valid[1]) | rst), .scan_en(scan_en), .gclk(clk_stage2));
 
-  always_ff @(posedge clk_s2) begin
-    product_q <= 30'(low_q) + (30'(high_q) << 8);
+  always_ff @(posedge clk_stage2) begin
+    product_q <= 30'(low_q) + (30'(middle_q) << 5) + (30'(high_q) << 10);
     q_shift_q2 <= q_shift_q1;
   end
 
-  // stage 3: z = (a * qs) >> q_shift, then z >> 1 and (z + 1) >> 1 clipped
+  // z >> 1 and (z + 1) >> 1, clipped
   logic [17:0] z;
   logic [16:0] half;
   logic        odd;
@@ -55,11 +57,11 @@ module rdoq_cand (
   assign full = (half >= 17'd32767);
   assign near_full = (half == 17'd32766);
 
-  logic clk_s3;
+  logic clk_stage3;
 
-  rdoq_clkgate u_gate_s3 (.clk(clk), .en((~stall & valid[2]) | rst), .scan_en(scan_en), .gclk(clk_s3));
+  rdoq_clkgate u_gate_stage3 (.clk(clk), .en((~stall & valid[2]) | rst), .scan_en(scan_en), .gclk(clk_stage3));
 
-  always_ff @(posedge clk_s3) begin
+  always_ff @(posedge clk_stage3) begin
     base <= full ? 15'd32767 : half[14:0];
     offset[0] <= full ? 2'd0 : 2'd1;
     offset[1] <= (odd & ~full) ? 2'd1 : 2'd0;

@@ -11,7 +11,7 @@ module rdoq_cmp2 #(
 
   if (MERGE) begin : g_merge
     // Equations 2.3 and 2.4. Here op1 holds the GT flags and op2 the LT flags
-    // of the upper and lower halves, which are never both set.
+    // of the upper and lower halves, and a GT and LT pair is never both set.
     assign gt = op1[1] | (op1[0] & ~op2[1]);
     assign lt = op2[1] | (~op1[1] & op2[0]);
   end else begin : g_leaf

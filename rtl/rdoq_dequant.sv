@@ -1,7 +1,7 @@
 // Dequantization and clip of COUNT levels that differ from a common base by a
 // small offset. Each level is base + offset in quantizer Q0 or Q1, or zero.
-// Since dz = 2 * level - q differs from 2 * base by at most 4, the one product
-// base * ls serves every level and each adds its own small multiple of ls.
+// Since dz = 2 * level - q lies within 4 of 2 * base, the one product base * ls
+// serves every level, and each adds its own small multiple of ls.
 module rdoq_dequant #(
   parameter int COUNT = 1
 ) (
@@ -20,19 +20,21 @@ module rdoq_dequant #(
   output logic [COUNT-1:0][15:0]        level
 );
 
-  // stage 1: base * ls in two parts, |dz - 2 * base| * ls, and the rounding
-  logic       base_nonzero;
-  logic [9:0] step_scaled [COUNT];
-  logic       step_neg [COUNT];
+  // products and rounding constant
+  logic                  base_nonzero;
+  logic [COUNT-1:0][9:0] step_scaled;
+  logic [COUNT-1:0]      step_neg;
 
   assign base_nonzero = (base != 15'd0);
 
-  // dz - 2 * base = 2 * offset - q lies in -1 to 4
-  always_comb begin
-    for (int i = 0; i < COUNT; i++) begin
-      logic quant_step;
-      quant_step = quant1[i] && (base_nonzero || offset[i] != 2'd0);
-      step_neg[i] = quant_step && offset[i] == 2'd0;
+  // (dz - 2 * base) * ls, with dz - 2 * base from -1 to 4
+  for (genvar i = 0; i < COUNT; i++) begin : g_step
+    logic quant_step;
+
+    assign quant_step = quant1[i] && (base_nonzero || offset[i] != 2'd0);
+    assign step_neg[i] = quant_step && offset[i] == 2'd0;
+
+    always_comb begin
       case ({offset[i], quant_step})
         3'b000: step_scaled[i] = 10'd0;
         3'b001: step_scaled[i] = 10'(ls);
@@ -44,92 +46,84 @@ module rdoq_dequant #(
     end
   end
 
-  logic              clk_s1;
-  logic [24:0]       scaled_low_q;
-  logic [24:0]       scaled_high_q;
-  logic [24:0]       step_scaled_q [COUNT];
-  logic [COUNT-1:0]  step_minus_q;
-  logic [COUNT-1:0]  keep_q1;
-  logic              neg_q1;
-  logic [7:0]        rounding_q;
-  logic signed [5:0] shift_q1;
+  logic                  clk_stage1;
+  logic [24:0]           scaled_low_q;
+  logic [24:0]           scaled_high_q;
+  logic [COUNT-1:0][9:0] step_scaled_q;
+  logic [COUNT-1:0]      step_minus_q;
+  logic [COUNT-1:0]      keep_q1;
+  logic                  neg_q1;
+  logic [7:0]            rounding_q;
+  logic signed [5:0]     shift_q1;
 
-  rdoq_clkgate u_gate_s1 (.clk(clk), .en((~stall & valid[0]) | rst), .scan_en(scan_en), .gclk(clk_s1));
+  rdoq_clkgate u_gate_stage1 (.clk(clk), .en((~stall & valid[0]) | rst), .scan_en(scan_en), .gclk(clk_stage1));
 
-  // the sign of the level is applied here as an inversion, its +1 later
-  always_ff @(posedge clk_s1) begin
+  // A negative level inverts the products here and adds the +1 of its
+  // negation in the next stage, to keep the inversion out of the adder.
+  always_ff @(posedge clk_stage1) begin
     scaled_low_q <= (25'(base * ls[3:0]) << 1) ^ {25{neg}};
     scaled_high_q <= (25'(base * ls[6:4]) << 5) ^ {25{neg}};
-    for (int i = 0; i < COUNT; i++) begin
-      step_scaled_q[i] <= 25'(step_scaled[i]) ^ {25{neg ^ step_neg[i]}};
-      step_minus_q[i] <= neg ^ step_neg[i];
-    end
+    step_scaled_q <= step_scaled;
+    step_minus_q <= step_neg ^ {COUNT{neg}};
     keep_q1 <= ~zero;
     neg_q1 <= neg;
     rounding_q <= (shift > 6'sd0) ? 8'd1 << (shift - 6'sd1) : 8'd0;
     shift_q1 <= shift;
   end
 
-  // stage 2: +-(2 * base * ls +- step) + rounding
-  logic signed [24:0] value [COUNT];
+  // signed product plus rounding
+  logic [COUNT-1:0][24:0] value;
 
-  always_comb begin
-    for (int i = 0; i < COUNT; i++) begin
-      logic [24:0] keep_mask;
-      logic [24:0] carries;
-      keep_mask = {25{keep_q1[i]}};
-      carries = keep_q1[i] ? 25'(neg_q1) + 25'(neg_q1) + 25'(step_minus_q[i]) : 25'd0;
-      value[i] = (scaled_low_q & keep_mask) + (scaled_high_q & keep_mask) + (step_scaled_q[i] & keep_mask)
-               + 25'(rounding_q) + carries;
-    end
+  for (genvar i = 0; i < COUNT; i++) begin : g_value
+    logic [24:0] keep_mask;
+    logic [24:0] step_term;
+    logic [24:0] carries;
+
+    assign keep_mask = {25{keep_q1[i]}};
+    assign step_term = (25'(step_scaled_q[i]) ^ {25{step_minus_q[i]}}) & keep_mask;
+    assign carries = keep_q1[i] ? 25'(neg_q1) + 25'(neg_q1) + 25'(step_minus_q[i]) : 25'd0;
+    assign value[i] = (scaled_low_q & keep_mask) + (scaled_high_q & keep_mask) + step_term + 25'(rounding_q) + carries;
   end
 
-  logic               clk_s2;
-  logic signed [24:0] value_q [COUNT];
-  logic signed [5:0]  shift_q2;
+  logic                   clk_stage2;
+  logic [COUNT-1:0][24:0] value_q;
+  logic signed [5:0]      shift_q2;
 
-  rdoq_clkgate u_gate_s2 (.clk(clk), .en((~stall & valid[1]) | rst), .scan_en(scan_en), .gclk(clk_s2));
+  rdoq_clkgate u_gate_stage2 (.clk(clk), .en((~stall & valid[1]) | rst), .scan_en(scan_en), .gclk(clk_stage2));
 
-  always_ff @(posedge clk_s2) begin
+  always_ff @(posedge clk_stage2) begin
     value_q <= value;
     shift_q2 <= shift_q1;
   end
 
-  // Stage 3: shift right by dq_shift, or left by -dq_shift, and clip. A left
-  // shift by s keeps the value only when bits 24 to 15 - s all equal the
-  // sign, and above 15 only zero is kept.
-  logic [3:0]  right_amount;
-  logic [4:0]  left_amount;
-  logic [24:0] kept_bits;
+  // Shift right by dq_shift or left by -dq_shift, then clip. A left shift by
+  // s keeps the value only when bits 24 down to 15 - s all equal the sign, and
+  // beyond 15 only zero is kept.
+  logic [3:0]             right_amount;
+  logic [4:0]             left_amount;
+  logic [24:0]            kept_bits;
+  logic [COUNT-1:0][15:0] clipped;
 
   assign right_amount = (shift_q2 > 6'sd0) ? 4'(shift_q2) : 4'd0;
   assign left_amount = (shift_q2 > 6'sd0) ? 5'd0 : 5'(-shift_q2);
   assign kept_bits = (left_amount > 5'd15) ? 25'd0 : ~(25'h1ffffff << (5'd15 - left_amount));
 
-  logic signed [15:0] clipped [COUNT];
+  for (genvar i = 0; i < COUNT; i++) begin : g_clip
+    logic [24:0] right;
+    logic        sign;
+    logic        fits;
 
-  always_comb begin
-    for (int i = 0; i < COUNT; i++) begin
-      logic signed [24:0] right;
-      logic               sign;
-      logic               fits;
-      right = value_q[i] >>> right_amount;
-      sign = right[24];
-      fits = (((right ^ {25{sign}}) & ~kept_bits) == 25'd0) && !(sign && left_amount > 5'd15);
-      if (fits)
-        clipped[i] = right[15:0] << left_amount;
-      else
-        clipped[i] = sign ? -16'sd32768 : 16'sd32767;
-    end
+    assign right = $signed(value_q[i]) >>> right_amount;
+    assign sign = right[24];
+    assign fits = (((right ^ {25{sign}}) & ~kept_bits) == 25'd0) && !(sign && left_amount > 5'd15);
+    assign clipped[i] = fits ? right[15:0] << left_amount : (sign ? 16'h8000 : 16'h7fff);
   end
 
-  logic clk_s3;
+  logic clk_stage3;
 
-  rdoq_clkgate u_gate_s3 (.clk(clk), .en((~stall & valid[2]) | rst), .scan_en(scan_en), .gclk(clk_s3));
+  rdoq_clkgate u_gate_stage3 (.clk(clk), .en((~stall & valid[2]) | rst), .scan_en(scan_en), .gclk(clk_stage3));
 
-  always_ff @(posedge clk_s3) begin
-    for (int i = 0; i < COUNT; i++)
-      level[i] <= clipped[i];
-  end
+  always_ff @(posedge clk_stage3)
+    level <= clipped;
 
 endmodule

@@ -1,9 +1,8 @@
-// One trellis lane: runs the dependent-quantization trellis of joint mode MODE
-// over the pairs that the sequencer broadcasts, one position a cycle. The
-// pair passes the joint coefficient, candidate, dequantization and branch
-// stages; then the ACS; then the survivors are packed four positions to a
-// word. Each pair carries the operand set of its TU, so a TU can follow the
-// previous one without a gap.
+// One trellis lane runs the dependent-quantization trellis of joint mode MODE
+// over the broadcast pairs, one position a cycle. A pair passes the joint
+// coefficient, candidate, dequantization and branch stages and then the ACS,
+// whose survivors are packed four positions to a word. Each pair carries the
+// operand set of its TU, so a TU can follow the previous one without a gap.
 module rdoq_lane
   import rdoq_pkg::*;
 #(
@@ -35,13 +34,15 @@ module rdoq_lane
   output logic [20:0]         done_rate
 );
 
-  // Stage k of the lane is register k after the broadcast register (stage 0)
+  // Stage k is register k after the broadcast register (stage 0). The rate
+  // row is used in the fourth branch stage, so RATE_LEAD is BRANCH_IN + 4,
+  // and done comes two cycles after ACS_OUT, so LANE_DEPTH is ACS_OUT + 3.
   localparam int JOINT_IN = 0;
   localparam int CAND_IN = 3;
   localparam int DEQUANT_IN = 6;
   localparam int BRANCH_IN = 9;
-  localparam int ACS_IN = 18;
-  localparam int ACS_OUT = 19;
+  localparam int ACS_IN = 17;
+  localparam int ACS_OUT = 18;
 
   // operand sets
   mode_op_t [1:0]  op_q;
@@ -73,15 +74,18 @@ module rdoq_lane
 
   rdoq_clkgate u_gate_ctrl (.clk(clk), .en(~stall | rst), .scan_en(scan_en), .gclk(clk_ctrl));
 
-  // pairs and their set, first and last flags beside the units
-  logic [ACS_OUT:0]                   set_q;
-  logic [ACS_OUT:0]                   first_q;
-  logic [ACS_OUT:0]                   last_q;
-  logic [BRANCH_IN:0][15:0]           cb_q;
-  logic [BRANCH_IN:0][15:0]           cr_q;
-  logic [DEQUANT_IN:CAND_IN]          neg_q;
-  logic [BRANCH_IN:DEQUANT_IN][14:0]  base_q;
-  logic [BRANCH_IN:DEQUANT_IN][2:0][1:0] offset_q;
+  // pairs and flags beside the units
+  logic [ACS_OUT:0]                        set_q;
+  logic [ACS_OUT:0]                        first_q;
+  logic [ACS_OUT:0]                        last_q;
+  logic [BRANCH_IN:0][15:0]                cb_q;
+  logic [BRANCH_IN:0][15:0]                cr_q;
+  logic                                    joint_neg;
+  logic [DEQUANT_IN:CAND_IN+1]             neg_q;
+  logic [14:0]                             cand_base;
+  logic [2:0][1:0]                         cand_offset;
+  logic [BRANCH_IN:DEQUANT_IN+1][14:0]     base_q;
+  logic [BRANCH_IN:DEQUANT_IN+1][2:0][1:0] offset_q;
 
   logic clk_bc;
 
@@ -113,12 +117,24 @@ module rdoq_lane
       end
     end
 
-    if (stage > CAND_IN && stage <= DEQUANT_IN) begin : g_sign
+    if (stage == CAND_IN + 1) begin : g_sign_first
+      always_ff @(posedge clk_stage)
+        neg_q[stage] <= joint_neg;
+    end
+
+    if (stage > CAND_IN + 1 && stage <= DEQUANT_IN) begin : g_sign
       always_ff @(posedge clk_stage)
         neg_q[stage] <= neg_q[stage-1];
     end
 
-    if (stage > DEQUANT_IN && stage <= BRANCH_IN) begin : g_cand
+    if (stage == DEQUANT_IN + 1) begin : g_cand_first
+      always_ff @(posedge clk_stage) begin
+        base_q[stage] <= cand_base;
+        offset_q[stage] <= cand_offset;
+      end
+    end
+
+    if (stage > DEQUANT_IN + 1 && stage <= BRANCH_IN) begin : g_cand
       always_ff @(posedge clk_stage) begin
         base_q[stage] <= base_q[stage-1];
         offset_q[stage] <= offset_q[stage-1];
@@ -132,7 +148,7 @@ module rdoq_lane
 
   assign op_joint = op_q[set_q[JOINT_IN]];
 
-  rdoq_joint u_joint (
+  rdoq_joint #(.MODE(MODE)) u_joint (
     .clk     (clk),
     .rst     (rst),
     .stall   (stall),
@@ -143,7 +159,7 @@ module rdoq_lane
     .cb      (cb_q[JOINT_IN]),
     .cr      (cr_q[JOINT_IN]),
     .mag     (joint_mag),
-    .neg     (neg_q[CAND_IN])
+    .neg     (joint_neg)
   );
 
   // candidates
@@ -160,11 +176,11 @@ module rdoq_lane
     .mag     (joint_mag),
     .qs      (op_cand.qs),
     .q_shift (op_cand.q_shift),
-    .base    (base_q[DEQUANT_IN]),
-    .offset  (offset_q[DEQUANT_IN])
+    .base    (cand_base),
+    .offset  (cand_offset)
   );
 
-  // dequantized candidates: Q0 index 1, Q0 index 2, Q1 index 1, Q1 index 2
+  // Q0 index 1, Q0 index 2, Q1 index 1 and Q1 index 2 dequantized
   mode_op_t         op_dequant;
   logic [3:0][15:0] level;
 
@@ -176,8 +192,8 @@ module rdoq_lane
     .stall   (stall),
     .scan_en (scan_en),
     .valid   (valid[DEQUANT_IN+2:DEQUANT_IN]),
-    .base    (base_q[DEQUANT_IN]),
-    .offset  ({offset_q[DEQUANT_IN], 2'd0}),
+    .base    (cand_base),
+    .offset  ({cand_offset, 2'd0}),
     .quant1  (4'b1100),
     .zero    (4'b0000),
     .neg     (neg_q[DEQUANT_IN]),
@@ -195,13 +211,12 @@ module rdoq_lane
 
   assign op_branch = op_q[set_q[BRANCH_IN]];
 
-  rdoq_branch u_branch (
+  rdoq_branch #(.MODE(MODE)) u_branch (
     .clk        (clk),
     .rst        (rst),
     .stall      (stall),
     .scan_en    (scan_en),
-    .valid      (valid[BRANCH_IN+8:BRANCH_IN]),
-    .mode       (2'(MODE)),
+    .valid      (valid[BRANCH_IN+7:BRANCH_IN]),
     .csign      (op_branch.csign),
     .cost_shift (op_branch.cost_shift),
     .lambda     (op_branch.lambda),
@@ -240,7 +255,7 @@ module rdoq_lane
     .cand      (cand)
   );
 
-  // survivor record of the position: {0, candidate, predecessor} per state
+  // survivor record {0, candidate, predecessor} per state
   logic [15:0] record;
   logic [1:0]  slot;
 
@@ -251,40 +266,47 @@ module rdoq_lane
 
   assign slot = first_q[ACS_OUT] ? 2'd3 : slot_q;
 
-  // final state: least path cost, ties to the lower state
+  // final state, ties to the lower
+  logic [3:0] chosen;
   logic [1:0] final_state;
 
-  always_comb begin
-    logic le [4][4];
-    final_state = 2'd0;
-    for (int a = 0; a < 4; a++)
-      for (int b = a + 1; b < 4; b++)
-        le[a][b] = (cost[a] <= cost[b]);
-    for (int a = 3; a >= 0; a--) begin
-      logic chosen;
-      chosen = 1'b1;
-      for (int b = 0; b < 4; b++) begin
-        if (b < a)
-          chosen = chosen & ~le[b][a];
-        else if (b > a)
-          chosen = chosen & le[a][b];
+  for (genvar a = 0; a < 4; a++) begin : g_final
+    logic [3:0] below;
+
+    for (genvar b = 0; b < 4; b++) begin : g_pair
+      if (b < a) begin : g_before
+        assign below[b] = (cost[a] < cost[b]);
+      end else if (b > a) begin : g_after
+        assign below[b] = (cost[a] <= cost[b]);
+      end else begin : g_self
+        assign below[b] = 1'b1;
       end
-      if (chosen)
-        final_state = 2'(a);
     end
+
+    assign chosen[a] = &below;
   end
 
-  // packing and the TU result
+  assign final_state = {chosen[2] | chosen[3], chosen[1] | chosen[3]};
+
+  // packing and TU result
   logic clk_pack;
   logic clk_final;
 
   rdoq_clkgate u_gate_pack (.clk(clk), .en((~stall & valid[ACS_OUT]) | rst), .scan_en(scan_en), .gclk(clk_pack));
   rdoq_clkgate u_gate_final (.clk(clk), .en((~stall & valid[ACS_OUT] & last_q[ACS_OUT]) | rst), .scan_en(scan_en), .gclk(clk_final));
 
-  always_ff @(posedge clk_pack) begin
-    surv_wdata[16*slot +: 16] <= record;
-    surv_bank <= bank_q[set_q[ACS_OUT]];
+  // one clock gate per slot, so the word needs no hold multiplexers
+  for (genvar j = 0; j < 4; j++) begin : g_slot
+    logic clk_slot;
+
+    rdoq_clkgate u_gate_slot (.clk(clk), .en((~stall & valid[ACS_OUT] & (slot == 2'(j))) | rst), .scan_en(scan_en), .gclk(clk_slot));
+
+    always_ff @(posedge clk_slot)
+      surv_wdata[16*j +: 16] <= record;
   end
+
+  always_ff @(posedge clk_pack)
+    surv_bank <= bank_q[set_q[ACS_OUT]];
 
   always_ff @(posedge clk_final) begin
     done_state <= final_state;
