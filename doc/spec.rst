@@ -217,6 +217,17 @@ hold them and no path cost saturates. The rate sums stay below
 After position 0, the final state f is the state with the least P (ties to the
 lower state), and the mode's rate is S[f].
 
+In ``rdoq_acs`` the comparison of step 2 runs beside the two adds. The lower
+predecessor wins when P[lower] - P[upper] + (Bn(lower) - Bn(upper)) is not
+positive. The branch difference is formed a stage earlier, outside the loop.
+P[lower], the inverse of P[upper] and the branch difference go through one
+carry-save row, and the carry into the sign bit of their sum is found by a
+tree of two-bit magnitude compares, as in "Floating-Point Comparator with ReLU
+Operator for Machine Learning Enhancement", Section 2.0.2 (equations 2.1 and
+2.2 at the leaves, 2.3 and 2.4 at the nodes). Because the tree compares the
+two carry-save rows as unsigned numbers, no sign bit is flipped. The winner's
+sum is selected after the compare.
+
 Backtrace
 ~~~~~~~~~
 
