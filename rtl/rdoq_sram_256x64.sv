@@ -12,6 +12,7 @@ module rdoq_sram_256x64 (
 
   logic         enable;
   logic         read_done;
+  logic [1:0]   select_macro;
   logic         capture_clk;
   logic [63:0]  macro_rdata;
   logic [63:0]  held_rdata;
@@ -44,6 +45,15 @@ module rdoq_sram_256x64 (
     held_rdata <= macro_rdata;
   end
 
-  assign rdata = read_done ? macro_rdata : held_rdata;
+  // The read-data select reaches every bit, so it comes from 2 copies of
+  // read_done, one per 32 bits, kept apart in synthesis.
+  for (genvar i = 0; i < 2; i++) begin : g_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      select_macro[i] <= enable & ~we;
+    end
+
+    assign rdata[32*i +: 32] = select_macro[i] ? macro_rdata[32*i +: 32] : held_rdata[32*i +: 32];
+  end
 
 endmodule
