@@ -46,6 +46,7 @@ module rdoq
   logic                   stall_front;
   logic [2:0]             stall_lane;
   logic                   stall_back;
+  logic                   stall_east;
 
   logic                   tu_open;
   logic                   table_load;
@@ -147,7 +148,8 @@ module rdoq
     .in_tu_open  (tu_open),
     .stall_front (stall_front),
     .stall_lane  (stall_lane),
-    .stall_back  (stall_back)
+    .stall_back  (stall_back),
+    .stall_east  (stall_east)
   );
 
   // West interface and sequencer
@@ -345,7 +347,7 @@ module rdoq
   rdoq_out u_out (
     .clk          (clk),
     .rst          (rst),
-    .stall        (stall_back),
+    .stall        (stall_east),
     .scan_en      (scan_en),
     .beat_valid   (beat_valid),
     .beat_last    (beat_last),

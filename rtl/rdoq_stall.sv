@@ -11,7 +11,8 @@ module rdoq_stall (
 
   output logic       stall_front,
   output logic [2:0] stall_lane,
-  output logic       stall_back
+  output logic       stall_back,
+  output logic       stall_east
 );
 
   logic stall_next;
@@ -44,6 +45,12 @@ module rdoq_stall (
   (* keep *)
   always_ff @(posedge clk) begin
     stall_back <= stall_next;
+  end
+
+  // The east skid's copy gates out_valid, so it sits by the east port
+  (* keep *)
+  always_ff @(posedge clk) begin
+    stall_east <= stall_next;
   end
 
 endmodule
