@@ -1,0 +1,50 @@
+Runs
+====
+
+One row per run that decided something. Timing is setup at the slow corner
+(SS, 0.63 V, 100 C) with 5% derate and 27 ps uncertainty. Each run has its
+record beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+   * - ``bench-1``
+     - bb70131
+     - RTL bench, 10 runs pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``synth-1``
+     - bb70131
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 205,028
+     - 33,900 with macros
+   * - ``place-1``
+     - 556faef
+     - detailed placement
+     - -164
+     - -31.4
+     - not timed (ideal clocks)
+     - not routed
+     - not routed
+     - 206,590
+     - 36,713
