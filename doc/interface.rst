@@ -234,12 +234,12 @@ before:
    * - general
      - 3N/2 + L0
    * - 16, 32, 64, 128, 256, 512
-     - 87, 111, 159, 255, 447, 831
+     - 88, 112, 160, 256, 448, 832
    * - 1024 (32x32)
-     - 1,599 (limit 2,150)
+     - 1,600 (limit 2,150)
 
-L0 is 63. It is the sum of the sequencer's start-up (5 cycles), the lane
-depth (21) and the backtrace's offset to its first beat (37). Back to
+L0 is 64. It is the sum of the sequencer's start-up (5 cycles), the lane
+depth (22) and the backtrace's offset to its first beat (37). Back to
 back, 32x32 TUs leave at most every 1,040 cycles. The block holds
 ``in_ready`` low before the last data beat of a TU until the pipeline can take
 that TU without a wait, so a TU never waits inside the block.

@@ -320,9 +320,9 @@ the backtrace will each be ready exactly when the TU reaches them. It keeps a
 down-counter for each of these in unstalled cycles, so ``in_ready`` for the
 last beat is computed a cycle ahead from flops. From the last beat on, every
 step of the TU happens at a fixed offset, which makes the latency a constant
-L(N) = 3N/2 + L0 with L0 = 63 (5 cycles of sequencer start-up, the lane
-depth of 21 and the backtrace's 37 cycles from its start to its first beat
-beyond the N/2 of the measure pass). For 32x32 that is 1,599 cycles.
+L(N) = 3N/2 + L0 with L0 = 64 (5 cycles of sequencer start-up, the lane
+depth of 22 and the backtrace's 37 cycles from its start to its first beat
+beyond the N/2 of the measure pass). For 32x32 that is 1,600 cycles.
 
 The last beat's crossing starts the schedule in the first unstalled cycle
 after it. The lanes' operand sets are loaded in the third cycle and the first

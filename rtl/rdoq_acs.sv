@@ -123,15 +123,22 @@ module rdoq_acs (
     assign next_cand[next] = lower_wins[next] ? in_cand[LOWER][LOWER_PARITY] : in_cand[UPPER][UPPER_PARITY];
   end
 
-  logic clk_acs;
+  // Costs and rate sums are held inverted, so that the loop and the lane
+  // read them from QN without an inverter.
+  logic             clk_acs;
+  logic [3:0][23:0] cost_n;
+  logic [3:0][20:0] rate_sum_n;
 
   rdoq_clkgate u_gate (.clk(clk), .en((~stall & in_valid) | rst), .scan_en(scan_en), .gclk(clk_acs));
 
   always_ff @(posedge clk_acs) begin
-    cost <= next_cost;
-    rate_sum <= next_rate;
+    cost_n <= ~next_cost;
+    rate_sum_n <= ~next_rate;
     pick <= ~lower_wins;
     cand <= next_cand;
   end
+
+  assign cost = ~cost_n;
+  assign rate_sum = ~rate_sum_n;
 
 endmodule

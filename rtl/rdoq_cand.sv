@@ -1,8 +1,9 @@
 // Candidate levels of both quantizers from the joint coefficient magnitude.
-// The product a * qs is spread over two stages by three 5-bit slices of qs.
-// Every candidate but index 0 is base plus an offset of 0 to 2, which lets the
-// dequantizer share one multiply. Q0 index 1 is base itself, and offset holds
-// Q0 index 2, Q1 index 1 and Q1 index 2 in that order.
+// The product a * qs leaves the first stage as a sum and a carry word of a
+// carry-save tree, and the second stage adds them. Every candidate but index 0
+// is base plus an offset of 0 to 2, which lets the dequantizer share one
+// multiply. Q0 index 1 is base itself, and offset holds Q0 index 2, Q1 index 1
+// and Q1 index 2 in that order.
 module rdoq_cand (
   input  logic                 clk,
   input  logic                 rst,
@@ -16,19 +17,61 @@ module rdoq_cand (
   output logic [2:0][1:0]      offset
 );
 
-  // partial products
+  // Full adders of the carry-save tree. The tree has no carry chain, and a
+  // plain '*' here would end in a carry-propagate adder that does not fit
+  // beside the operand select.
+  function automatic logic [1:0][29:0] compress(input logic [29:0] a, input logic [29:0] b, input logic [29:0] c);
+    logic [29:0] majority;
+    majority = (a & b) | (a & c) | (b & c);
+    return {majority[28:0], 1'b0, a ^ b ^ c};
+  endfunction
+
+  // partial products, 15 rows in six levels of full adders
+  logic [14:0][29:0] row;
+  logic [9:0][29:0]  level1;
+  logic [6:0][29:0]  level2;
+  logic [4:0][29:0]  level3;
+  logic [3:0][29:0]  level4;
+  logic [2:0][29:0]  level5;
+  logic [1:0][29:0]  level6;
+
+  for (genvar i = 0; i < 15; i++) begin : g_row
+    assign row[i] = qs[i] ? 30'(mag) << i : 30'd0;
+  end
+
+  assign level1[1:0] = compress(row[0], row[1], row[2]);
+  assign level1[3:2] = compress(row[3], row[4], row[5]);
+  assign level1[5:4] = compress(row[6], row[7], row[8]);
+  assign level1[7:6] = compress(row[9], row[10], row[11]);
+  assign level1[9:8] = compress(row[12], row[13], row[14]);
+
+  assign level2[1:0] = compress(level1[0], level1[1], level1[2]);
+  assign level2[3:2] = compress(level1[3], level1[4], level1[5]);
+  assign level2[5:4] = compress(level1[6], level1[7], level1[8]);
+  assign level2[6] = level1[9];
+
+  assign level3[1:0] = compress(level2[0], level2[1], level2[2]);
+  assign level3[3:2] = compress(level2[3], level2[4], level2[5]);
+  assign level3[4] = level2[6];
+
+  assign level4[1:0] = compress(level3[0], level3[1], level3[2]);
+  assign level4[3:2] = level3[4:3];
+
+  assign level5[1:0] = compress(level4[0], level4[1], level4[2]);
+  assign level5[2] = level4[3];
+
+  assign level6 = compress(level5[0], level5[1], level5[2]);
+
   logic        clk_stage1;
-  logic [20:0] low_q;
-  logic [20:0] middle_q;
-  logic [20:0] high_q;
+  logic [29:0] sum_q;
+  logic [29:0] carry_q;
   logic [5:0]  q_shift_q1;
 
   rdoq_clkgate u_gate_stage1 (.clk(clk), .en((~stall & valid[0]) | rst), .scan_en(scan_en), .gclk(clk_stage1));
 
   always_ff @(posedge clk_stage1) begin
-    low_q <= mag * qs[4:0];
-    middle_q <= mag * qs[9:5];
-    high_q <= mag * qs[14:10];
+    sum_q <= level6[0];
+    carry_q <= level6[1];
     q_shift_q1 <= q_shift;
   end
 
@@ -40,7 +83,7 @@ module rdoq_cand (
   rdoq_clkgate u_gate_stage2 (.clk(clk), .en((~stall & valid[1]) | rst), .scan_en(scan_en), .gclk(clk_stage2));
 
   always_ff @(posedge clk_stage2) begin
-    product_q <= 30'(low_q) + (30'(middle_q) << 5) + (30'(high_q) << 10);
+    product_q <= sum_q + carry_q;
     q_shift_q2 <= q_shift_q1;
   end
 

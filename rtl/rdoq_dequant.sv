@@ -46,6 +46,36 @@ module rdoq_dequant #(
     end
   end
 
+  // 2 * base * ls as a sum and a carry word, from seven rows in four levels
+  // of full adders, so that the first stage holds no carry chain
+  function automatic logic [1:0][24:0] compress(input logic [24:0] a, input logic [24:0] b, input logic [24:0] c);
+    logic [24:0] majority;
+    majority = (a & b) | (a & c) | (b & c);
+    return {majority[23:0], 1'b0, a ^ b ^ c};
+  endfunction
+
+  logic [6:0][24:0] row;
+  logic [4:0][24:0] level1;
+  logic [3:0][24:0] level2;
+  logic [2:0][24:0] level3;
+  logic [1:0][24:0] level4;
+
+  for (genvar i = 0; i < 7; i++) begin : g_row
+    assign row[i] = ls[i] ? 25'(base) << (i + 1) : 25'd0;
+  end
+
+  assign level1[1:0] = compress(row[0], row[1], row[2]);
+  assign level1[3:2] = compress(row[3], row[4], row[5]);
+  assign level1[4] = row[6];
+
+  assign level2[1:0] = compress(level1[0], level1[1], level1[2]);
+  assign level2[3:2] = level1[4:3];
+
+  assign level3[1:0] = compress(level2[0], level2[1], level2[2]);
+  assign level3[2] = level2[3];
+
+  assign level4 = compress(level3[0], level3[1], level3[2]);
+
   logic                  clk_stage1;
   logic [24:0]           scaled_low_q;
   logic [24:0]           scaled_high_q;
@@ -58,11 +88,11 @@ module rdoq_dequant #(
 
   rdoq_clkgate u_gate_stage1 (.clk(clk), .en((~stall & valid[0]) | rst), .scan_en(scan_en), .gclk(clk_stage1));
 
-  // A negative level inverts the products here and adds the +1 of its
+  // A negative level inverts both words here and adds the +2 of their
   // negation in the next stage, to keep the inversion out of the adder.
   always_ff @(posedge clk_stage1) begin
-    scaled_low_q <= (25'(base * ls[3:0]) << 1) ^ {25{neg}};
-    scaled_high_q <= (25'(base * ls[6:4]) << 5) ^ {25{neg}};
+    scaled_low_q <= level4[0] ^ {25{neg}};
+    scaled_high_q <= level4[1] ^ {25{neg}};
     step_scaled_q <= step_scaled;
     step_minus_q <= step_neg ^ {COUNT{neg}};
     keep_q1 <= ~zero;
@@ -119,11 +149,15 @@ module rdoq_dequant #(
     assign clipped[i] = fits ? right[15:0] << left_amount : (sign ? 16'h8000 : 16'h7fff);
   end
 
-  logic clk_stage3;
+  // levels are held inverted, so that their users read them from QN
+  logic                   clk_stage3;
+  logic [COUNT-1:0][15:0] level_n;
 
   rdoq_clkgate u_gate_stage3 (.clk(clk), .en((~stall & valid[2]) | rst), .scan_en(scan_en), .gclk(clk_stage3));
 
   always_ff @(posedge clk_stage3)
-    level <= clipped;
+    level_n <= ~clipped;
+
+  assign level = ~level_n;
 
 endmodule

@@ -35,14 +35,14 @@ module rdoq_lane
 );
 
   // Stage k is register k after the broadcast register (stage 0). The rate
-  // row is used in the fourth branch stage, so RATE_LEAD is BRANCH_IN + 4,
+  // row is used in the fifth branch stage, so RATE_LEAD is BRANCH_IN + 5,
   // and done comes two cycles after ACS_OUT, so LANE_DEPTH is ACS_OUT + 3.
   localparam int JOINT_IN = 0;
   localparam int CAND_IN = 3;
   localparam int DEQUANT_IN = 6;
   localparam int BRANCH_IN = 9;
-  localparam int ACS_IN = 17;
-  localparam int ACS_OUT = 18;
+  localparam int ACS_IN = 18;
+  localparam int ACS_OUT = 19;
 
   // operand sets
   mode_op_t [1:0]  op_q;
@@ -75,6 +75,18 @@ module rdoq_lane
   rdoq_clkgate u_gate_ctrl (.clk(clk), .en(~stall | rst), .scan_en(scan_en), .gclk(clk_ctrl));
 
   // pairs and flags beside the units
+  // A flop has only the QN output, so every copy stage stores the inverse of
+  // the stage before, which leaves no inverter between them. The *_held
+  // arrays are inverted at odd stages, and the *_q views undo that.
+  logic [ACS_OUT:0]                        set_held;
+  logic [ACS_OUT:0]                        first_held;
+  logic [ACS_OUT:0]                        last_held;
+  logic [BRANCH_IN:0][15:0]                cb_held;
+  logic [BRANCH_IN:0][15:0]                cr_held;
+  logic [DEQUANT_IN:CAND_IN+1]             neg_held;
+  logic [BRANCH_IN:DEQUANT_IN+1][14:0]     base_held;
+  logic [BRANCH_IN:DEQUANT_IN+1][5:0]      offset_held;
+
   logic [ACS_OUT:0]                        set_q;
   logic [ACS_OUT:0]                        first_q;
   logic [ACS_OUT:0]                        last_q;
@@ -92,11 +104,11 @@ module rdoq_lane
   rdoq_clkgate u_gate_bc (.clk(clk), .en((~stall & bc_valid) | rst), .scan_en(scan_en), .gclk(clk_bc));
 
   always_ff @(posedge clk_bc) begin
-    set_q[0] <= bc_set;
-    first_q[0] <= bc_first;
-    last_q[0] <= bc_last;
-    cb_q[0] <= bc_cb;
-    cr_q[0] <= bc_cr;
+    set_held[0] <= bc_set;
+    first_held[0] <= bc_first;
+    last_held[0] <= bc_last;
+    cb_held[0] <= bc_cb;
+    cr_held[0] <= bc_cr;
   end
 
   for (genvar stage = 1; stage <= ACS_OUT; stage++) begin : g_stage
@@ -105,40 +117,62 @@ module rdoq_lane
     rdoq_clkgate u_gate (.clk(clk), .en((~stall & valid[stage-1]) | rst), .scan_en(scan_en), .gclk(clk_stage));
 
     always_ff @(posedge clk_stage) begin
-      set_q[stage] <= set_q[stage-1];
-      first_q[stage] <= first_q[stage-1];
-      last_q[stage] <= last_q[stage-1];
+      set_held[stage] <= ~set_held[stage-1];
+      first_held[stage] <= ~first_held[stage-1];
+      last_held[stage] <= ~last_held[stage-1];
     end
 
     if (stage <= BRANCH_IN) begin : g_pair
       always_ff @(posedge clk_stage) begin
-        cb_q[stage] <= cb_q[stage-1];
-        cr_q[stage] <= cr_q[stage-1];
+        cb_held[stage] <= ~cb_held[stage-1];
+        cr_held[stage] <= ~cr_held[stage-1];
       end
     end
 
     if (stage == CAND_IN + 1) begin : g_sign_first
       always_ff @(posedge clk_stage)
-        neg_q[stage] <= joint_neg;
+        neg_held[stage] <= joint_neg ^ 1'(stage % 2);
     end
 
     if (stage > CAND_IN + 1 && stage <= DEQUANT_IN) begin : g_sign
       always_ff @(posedge clk_stage)
-        neg_q[stage] <= neg_q[stage-1];
+        neg_held[stage] <= ~neg_held[stage-1];
     end
 
     if (stage == DEQUANT_IN + 1) begin : g_cand_first
       always_ff @(posedge clk_stage) begin
-        base_q[stage] <= cand_base;
-        offset_q[stage] <= cand_offset;
+        base_held[stage] <= cand_base ^ {15{1'(stage % 2)}};
+        offset_held[stage] <= cand_offset ^ {6{1'(stage % 2)}};
       end
     end
 
     if (stage > DEQUANT_IN + 1 && stage <= BRANCH_IN) begin : g_cand
       always_ff @(posedge clk_stage) begin
-        base_q[stage] <= base_q[stage-1];
-        offset_q[stage] <= offset_q[stage-1];
+        base_held[stage] <= ~base_held[stage-1];
+        offset_held[stage] <= ~offset_held[stage-1];
       end
+    end
+  end
+
+  for (genvar stage = 0; stage <= ACS_OUT; stage++) begin : g_view
+    localparam logic ODD = 1'(stage % 2);
+
+    assign set_q[stage] = set_held[stage] ^ ODD;
+    assign first_q[stage] = first_held[stage] ^ ODD;
+    assign last_q[stage] = last_held[stage] ^ ODD;
+
+    if (stage <= BRANCH_IN) begin : g_pair
+      assign cb_q[stage] = cb_held[stage] ^ {16{ODD}};
+      assign cr_q[stage] = cr_held[stage] ^ {16{ODD}};
+    end
+
+    if (stage > CAND_IN && stage <= DEQUANT_IN) begin : g_sign
+      assign neg_q[stage] = neg_held[stage] ^ ODD;
+    end
+
+    if (stage > DEQUANT_IN && stage <= BRANCH_IN) begin : g_cand
+      assign base_q[stage] = base_held[stage] ^ {15{ODD}};
+      assign offset_q[stage] = offset_held[stage] ^ {6{ODD}};
     end
   end
 
@@ -163,9 +197,15 @@ module rdoq_lane
   );
 
   // candidates
+  // The multiplier operands are selected a stage early, so that the select
+  // and its fanout do not sit in front of the partial products.
   mode_op_t op_cand;
+  logic     clk_cand_op;
 
-  assign op_cand = op_q[set_q[CAND_IN]];
+  rdoq_clkgate u_gate_cand_op (.clk(clk), .en((~stall & valid[CAND_IN-1]) | rst), .scan_en(scan_en), .gclk(clk_cand_op));
+
+  always_ff @(posedge clk_cand_op)
+    op_cand <= op_q[set_q[CAND_IN-1]];
 
   rdoq_cand u_cand (
     .clk     (clk),
@@ -183,8 +223,12 @@ module rdoq_lane
   // Q0 index 1, Q0 index 2, Q1 index 1 and Q1 index 2 dequantized
   mode_op_t         op_dequant;
   logic [3:0][15:0] level;
+  logic             clk_dequant_op;
 
-  assign op_dequant = op_q[set_q[DEQUANT_IN]];
+  rdoq_clkgate u_gate_dequant_op (.clk(clk), .en((~stall & valid[DEQUANT_IN-1]) | rst), .scan_en(scan_en), .gclk(clk_dequant_op));
+
+  always_ff @(posedge clk_dequant_op)
+    op_dequant <= op_q[set_q[DEQUANT_IN-1]];
 
   rdoq_dequant #(.COUNT(4)) u_dequant (
     .clk     (clk),
@@ -204,19 +248,24 @@ module rdoq_lane
 
   // branch costs
   mode_op_t              op_branch;
+  logic                  clk_branch_op;
   logic [3:0][1:0][20:0] branch;
   logic [3:0][21:0]      diff;
   logic [3:0][1:0][10:0] branch_rate;
   logic [3:0][1:0][1:0]  branch_cand;
 
-  assign op_branch = op_q[set_q[BRANCH_IN]];
+  rdoq_clkgate u_gate_branch_op (.clk(clk), .en((~stall & valid[BRANCH_IN-1]) | rst), .scan_en(scan_en), .gclk(clk_branch_op));
+
+  // csign reaches every error adder, so it is selected a stage early too
+  always_ff @(posedge clk_branch_op)
+    op_branch <= op_q[set_q[BRANCH_IN-1]];
 
   rdoq_branch #(.MODE(MODE)) u_branch (
     .clk        (clk),
     .rst        (rst),
     .stall      (stall),
     .scan_en    (scan_en),
-    .valid      (valid[BRANCH_IN+7:BRANCH_IN]),
+    .valid      (valid[BRANCH_IN+8:BRANCH_IN]),
     .csign      (op_branch.csign),
     .cost_shift (op_branch.cost_shift),
     .lambda     (op_branch.lambda),

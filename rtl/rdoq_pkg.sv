@@ -28,8 +28,8 @@ package rdoq_pkg;
   } bt_desc_t;
 
   // lane timing, in unstalled cycles after the broadcast register
-  localparam int LANE_DEPTH = 21;
-  localparam int RATE_LEAD = 13;
+  localparam int LANE_DEPTH = 22;
+  localparam int RATE_LEAD = 14;
 
   // reconstruction unit depth
   localparam int RECON_DEPTH = 12;

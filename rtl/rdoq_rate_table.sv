@@ -39,6 +39,7 @@ module rdoq_rate_table
   logic                 working_clk;
   logic [639:0]         pending;
   logic [639:0]         working;
+  logic [639:0]         working_n;
   logic                 build_clk;
   logic                 shift_bank;
   logic [15:0]          lambda;
@@ -53,7 +54,6 @@ module rdoq_rate_table
   logic [3:0][20:0]     part_low;
   logic                 shift_valid;
   rate_entry_t [3:0]    new_group;
-  logic [1:0]           bank_clk;
   rate_entry_t [15:0][3:0] bank [2];
   logic                 row_clk;
 
@@ -103,8 +103,12 @@ module rdoq_rate_table
   );
 
   always_ff @(posedge working_clk) begin
-    working <= pending;
+    working_n <= ~pending;
   end
+
+  // The working table is held inverted, so that it takes the pending one
+  // straight from QN and the select reads it from QN.
+  assign working = ~working_n;
 
   // Build control: select in cycles 1 to 16, multiply one cycle later and
   // shift into the bank the cycle after that
@@ -160,6 +164,27 @@ module rdoq_rate_table
     .gclk    (product_clk)
   );
 
+  // value * bits as five rows, three full-adder levels and one adder, which
+  // is smaller and faster here than the Booth multiplier
+  function automatic logic [20:0] scale(input logic [15:0] value, input logic [4:0] bits);
+    logic [4:0][20:0] row;
+    logic [20:0]      sum1;
+    logic [20:0]      carry1;
+    logic [20:0]      sum2;
+    logic [20:0]      carry2;
+    logic [20:0]      sum3;
+    logic [20:0]      carry3;
+    for (int k = 0; k < 5; k++)
+      row[k] = bits[k] ? 21'(value) << k : 21'd0;
+    sum1 = row[0] ^ row[1] ^ row[2];
+    carry1 = ((row[0] & row[1]) | (row[0] & row[2]) | (row[1] & row[2])) << 1;
+    sum2 = sum1 ^ carry1 ^ row[3];
+    carry2 = ((sum1 & carry1) | (sum1 & row[3]) | (carry1 & row[3])) << 1;
+    sum3 = sum2 ^ carry2 ^ row[4];
+    carry3 = ((sum2 & carry2) | (sum2 & row[4]) | (carry2 & row[4])) << 1;
+    return sum3 + carry3;
+  endfunction
+
   for (genvar j = 0; j < 4; j++) begin : g_product
     logic [9:0] entry;
 
@@ -167,8 +192,8 @@ module rdoq_rate_table
 
     always_ff @(posedge product_clk) begin
       product_rate[j] <= entry;
-      part_high[j] <= lambda * entry[9:5];
-      part_low[j] <= lambda * entry[4:0];
+      part_high[j] <= scale(lambda, entry[9:5]);
+      part_low[j] <= scale(lambda, entry[4:0]);
     end
 
     assign new_group[j].rate = product_rate[j];
@@ -176,7 +201,11 @@ module rdoq_rate_table
   end
 
   // Bank shift registers: group 15 takes the new entries, so after 16
-  // shifts group g holds entries 4g to 4g+3.
+  // shifts group g holds entries 4g to 4g+3. The flops have only a QN
+  // output, so each group holds the inverse of the group above it, which
+  // leaves no inverter in the shift. Odd groups are the inverted ones.
+  logic [1:0] bank_clk;
+
   for (genvar b = 0; b < 2; b++) begin : g_bank
     rdoq_clkgate u_bank_gate (
       .clk     (clk),
@@ -185,13 +214,15 @@ module rdoq_rate_table
       .gclk    (bank_clk[b])
     );
 
-    rate_entry_t [15:0][3:0] groups;
+    rate_entry_t [15:0][3:0] groups_held;
 
     always_ff @(posedge bank_clk[b]) begin
-      groups <= {new_group, groups[15:1]};
+      groups_held <= ~{new_group, groups_held[15:1]};
     end
 
-    assign bank[b] = groups;
+    for (genvar g = 0; g < 16; g++) begin : g_group
+      assign bank[b][g] = groups_held[g] ^ {$bits(rate_entry_t [3:0]){1'(g % 2)}};
+    end
   end
 
   // Row of a pair: entry 16*state + 4*class + level class goes to 4*state + level class

@@ -45,50 +45,75 @@ module rdoq_recon
   end
 
   // pair, selection and operands beside the units
-  logic [REBUILD_IN:1][15:0] cb_q;
-  logic [REBUILD_IN:1][15:0] cr_q;
-  mode_op_t [REBUILD_IN:1]   op_q;
-  logic [DEQUANT_IN:1][1:0]  state_q;
-  logic [DEQUANT_IN:1][1:0]  cand_q;
-  logic                      joint_neg;
+  // A flop has only the QN output, so every copy stage stores the inverse of
+  // the stage before, which leaves no inverter between them. The *_held
+  // arrays are inverted at even stages, and the *_q views undo that.
+  logic [REBUILD_IN:1][15:0]   cb_held;
+  logic [REBUILD_IN:1][15:0]   cr_held;
+  mode_op_t [REBUILD_IN:1]     op_held;
+  logic [DEQUANT_IN:1][1:0]    state_held;
+  logic [DEQUANT_IN:1][1:0]    cand_held;
+  logic [DEQUANT_IN:CAND_IN+1] neg_held;
+
+  logic [REBUILD_IN:1][15:0]   cb_q;
+  logic [REBUILD_IN:1][15:0]   cr_q;
+  mode_op_t [REBUILD_IN:1]     op_q;
+  logic [DEQUANT_IN:1][1:0]    state_q;
+  logic [DEQUANT_IN:1][1:0]    cand_q;
+  logic                        joint_neg;
   logic [DEQUANT_IN:CAND_IN+1] neg_q;
 
   for (genvar stage = 1; stage <= REBUILD_IN; stage++) begin : g_stage
+    localparam logic EVEN = 1'(1 - stage % 2);
+
     logic clk_stage;
 
     rdoq_clkgate u_gate (.clk(clk), .en((~stall & stage_valid[stage-1]) | rst), .scan_en(scan_en), .gclk(clk_stage));
 
     if (stage == 1) begin : g_input
       always_ff @(posedge clk_stage) begin
-        cb_q[1] <= in_cb;
-        cr_q[1] <= in_cr;
-        op_q[1] <= in_op;
-        state_q[1] <= in_state;
-        cand_q[1] <= in_cand;
+        cb_held[1] <= in_cb;
+        cr_held[1] <= in_cr;
+        op_held[1] <= in_op;
+        state_held[1] <= in_state;
+        cand_held[1] <= in_cand;
       end
     end else begin : g_carry
       always_ff @(posedge clk_stage) begin
-        cb_q[stage] <= cb_q[stage-1];
-        cr_q[stage] <= cr_q[stage-1];
-        op_q[stage] <= op_q[stage-1];
+        cb_held[stage] <= ~cb_held[stage-1];
+        cr_held[stage] <= ~cr_held[stage-1];
+        op_held[stage] <= ~op_held[stage-1];
       end
     end
 
     if (stage > 1 && stage <= DEQUANT_IN) begin : g_select
       always_ff @(posedge clk_stage) begin
-        state_q[stage] <= state_q[stage-1];
-        cand_q[stage] <= cand_q[stage-1];
+        state_held[stage] <= ~state_held[stage-1];
+        cand_held[stage] <= ~cand_held[stage-1];
       end
     end
 
     if (stage == CAND_IN + 1) begin : g_sign_first
       always_ff @(posedge clk_stage)
-        neg_q[stage] <= joint_neg;
+        neg_held[stage] <= joint_neg ^ EVEN;
     end
 
     if (stage > CAND_IN + 1 && stage <= DEQUANT_IN) begin : g_sign
       always_ff @(posedge clk_stage)
-        neg_q[stage] <= neg_q[stage-1];
+        neg_held[stage] <= ~neg_held[stage-1];
+    end
+
+    assign cb_q[stage] = cb_held[stage] ^ {16{EVEN}};
+    assign cr_q[stage] = cr_held[stage] ^ {16{EVEN}};
+    assign op_q[stage] = op_held[stage] ^ {$bits(mode_op_t){EVEN}};
+
+    if (stage <= DEQUANT_IN) begin : g_select_view
+      assign state_q[stage] = state_held[stage] ^ {2{EVEN}};
+      assign cand_q[stage] = cand_held[stage] ^ {2{EVEN}};
+    end
+
+    if (stage > CAND_IN && stage <= DEQUANT_IN) begin : g_sign_view
+      assign neg_q[stage] = neg_held[stage] ^ EVEN;
     end
   end
 
@@ -164,7 +189,8 @@ module rdoq_recon
   logic                           clk_level;
   logic [14:0]                    magnitude_q;
   logic                           level_neg_q;
-  logic [LAST:DEQUANT_IN+2][15:0] level_q;
+  logic [LAST:DEQUANT_IN+2][15:0] level_held;
+  logic [15:0]                    level_out;
 
   rdoq_clkgate u_gate_level (.clk(clk), .en((~stall & valid[DEQUANT_IN]) | rst), .scan_en(scan_en), .gclk(clk_level));
 
@@ -180,12 +206,14 @@ module rdoq_recon
 
     if (stage == DEQUANT_IN + 2) begin : g_sign
       always_ff @(posedge clk_stage)
-        level_q[stage] <= level_neg_q ? -16'(magnitude_q) : 16'(magnitude_q);
+        level_held[stage] <= level_neg_q ? -16'(magnitude_q) : 16'(magnitude_q);
     end else begin : g_carry
       always_ff @(posedge clk_stage)
-        level_q[stage] <= level_q[stage-1];
+        level_held[stage] <= ~level_held[stage-1];
     end
   end
+
+  assign level_out = level_held[LAST] ^ {16{1'((LAST - DEQUANT_IN - 2) % 2)}};
 
   // rebuilt planes and errors (stage 10)
   logic [1:0]  mode;
@@ -232,6 +260,7 @@ module rdoq_recon
   logic                       clk_stage10;
   logic [15:0]                abs_major_q;
   logic [15:0]                abs_minor_q;
+  // the middle stage of the rebuilt planes holds them inverted
   logic [LAST:REBUILD_IN+1][15:0] cb_rebuilt_q;
   logic [LAST:REBUILD_IN+1][15:0] cr_rebuilt_q;
 
@@ -244,36 +273,73 @@ module rdoq_recon
     cr_rebuilt_q[REBUILD_IN+1] <= (mode == 2'd3) ? rebuilt_level : minor_rebuilt;
   end
 
-  // squares (stage 11)
-  // Each cross product x[i] * x[j] occurs twice in x * x, so we add it once
-  // one place higher. The sixteen rows make half the partial products of a
-  // plain multiply, and they are summed in one expression.
-  function automatic logic [31:0] square(input logic [15:0] x);
-    logic [511:0] rows;
-    for (int i = 0; i < 16; i++) begin
-      logic [31:0] row;
-      row = 32'(x[i]) << (2 * i);
-      for (int j = i + 1; j < 16; j++)
+  // square parts (stage 11)
+  // x * x is split at bit 8 into xh * xh, xh * xl and xl * xl, each a small
+  // product, and the next stage adds the six parts of both planes in one
+  // expression. A 16-bit square in one stage does not fit the cycle after
+  // placement. The 8-bit squares add each cross product x[i] * x[j] once,
+  // one place higher, because it occurs twice.
+  function automatic logic [15:0] square8(input logic [7:0] x);
+    logic [127:0] rows;
+    for (int i = 0; i < 8; i++) begin
+      logic [15:0] row;
+      row = 16'(x[i]) << (2 * i);
+      for (int j = i + 1; j < 8; j++)
         row[i + j + 1] = x[i] & x[j];
-      rows[32*i +: 32] = row;
+      rows[16*i +: 16] = row;
     end
-    return rows[0 +: 32] + rows[32 +: 32] + rows[64 +: 32] + rows[96 +: 32]
-         + rows[128 +: 32] + rows[160 +: 32] + rows[192 +: 32] + rows[224 +: 32]
-         + rows[256 +: 32] + rows[288 +: 32] + rows[320 +: 32] + rows[352 +: 32]
-         + rows[384 +: 32] + rows[416 +: 32] + rows[448 +: 32] + rows[480 +: 32];
+    return rows[0 +: 16] + rows[16 +: 16] + rows[32 +: 16] + rows[48 +: 16]
+         + rows[64 +: 16] + rows[80 +: 16] + rows[96 +: 16] + rows[112 +: 16];
   endfunction
 
-  logic        clk_stage11;
-  logic [31:0] square_major_q;
-  logic [31:0] square_minor_q;
+  // xh * xl as eight rows in four levels of full adders and one adder,
+  // which is faster here than the Booth multiplier
+  function automatic logic [15:0] cross8(input logic [7:0] a, input logic [7:0] b);
+    logic [127:0] rows;
+    logic [15:0]  sum1;
+    logic [15:0]  carry1;
+    logic [15:0]  sum2;
+    logic [15:0]  carry2;
+    logic [15:0]  sum3;
+    logic [15:0]  carry3;
+    logic [15:0]  sum4;
+    logic [15:0]  carry4;
+    logic [15:0]  sum5;
+    logic [15:0]  carry5;
+    logic [15:0]  sum6;
+    logic [15:0]  carry6;
+    for (int k = 0; k < 8; k++)
+      rows[16*k +: 16] = b[k] ? 16'(a) << k : 16'd0;
+    sum1 = rows[0 +: 16] ^ rows[16 +: 16] ^ rows[32 +: 16];
+    carry1 = ((rows[0 +: 16] & rows[16 +: 16]) | (rows[0 +: 16] & rows[32 +: 16]) | (rows[16 +: 16] & rows[32 +: 16])) << 1;
+    sum2 = rows[48 +: 16] ^ rows[64 +: 16] ^ rows[80 +: 16];
+    carry2 = ((rows[48 +: 16] & rows[64 +: 16]) | (rows[48 +: 16] & rows[80 +: 16]) | (rows[64 +: 16] & rows[80 +: 16])) << 1;
+    sum3 = sum1 ^ carry1 ^ sum2;
+    carry3 = ((sum1 & carry1) | (sum1 & sum2) | (carry1 & sum2)) << 1;
+    sum4 = carry2 ^ rows[96 +: 16] ^ rows[112 +: 16];
+    carry4 = ((carry2 & rows[96 +: 16]) | (carry2 & rows[112 +: 16]) | (rows[96 +: 16] & rows[112 +: 16])) << 1;
+    sum5 = sum3 ^ carry3 ^ sum4;
+    carry5 = ((sum3 & carry3) | (sum3 & sum4) | (carry3 & sum4)) << 1;
+    sum6 = sum5 ^ carry5 ^ carry4;
+    carry6 = ((sum5 & carry5) | (sum5 & carry4) | (carry5 & carry4)) << 1;
+    return sum6 + carry6;
+  endfunction
+
+  function automatic logic [2:0][15:0] square_parts(input logic [15:0] x);
+    return {square8(x[15:8]), cross8(x[15:8], x[7:0]), square8(x[7:0])};
+  endfunction
+
+  logic             clk_stage11;
+  logic [2:0][15:0] parts_major_q;
+  logic [2:0][15:0] parts_minor_q;
 
   rdoq_clkgate u_gate_stage11 (.clk(clk), .en((~stall & valid[REBUILD_IN+1]) | rst), .scan_en(scan_en), .gclk(clk_stage11));
 
   always_ff @(posedge clk_stage11) begin
-    square_major_q <= square(abs_major_q);
-    square_minor_q <= square(abs_minor_q);
-    cb_rebuilt_q[REBUILD_IN+2] <= cb_rebuilt_q[REBUILD_IN+1];
-    cr_rebuilt_q[REBUILD_IN+2] <= cr_rebuilt_q[REBUILD_IN+1];
+    parts_major_q <= square_parts(abs_major_q);
+    parts_minor_q <= square_parts(abs_minor_q);
+    cb_rebuilt_q[REBUILD_IN+2] <= ~cb_rebuilt_q[REBUILD_IN+1];
+    cr_rebuilt_q[REBUILD_IN+2] <= ~cr_rebuilt_q[REBUILD_IN+1];
   end
 
   // error and outputs (stage 12)
@@ -282,13 +348,14 @@ module rdoq_recon
   rdoq_clkgate u_gate_stage12 (.clk(clk), .en((~stall & valid[LAST-1]) | rst), .scan_en(scan_en), .gclk(clk_stage12));
 
   always_ff @(posedge clk_stage12) begin
-    out_err <= 33'(square_major_q) + 33'(square_minor_q);
-    cb_rebuilt_q[LAST] <= cb_rebuilt_q[LAST-1];
-    cr_rebuilt_q[LAST] <= cr_rebuilt_q[LAST-1];
+    out_err <= (33'(parts_major_q[2]) << 16) + (33'(parts_major_q[1]) << 9) + 33'(parts_major_q[0])
+             + (33'(parts_minor_q[2]) << 16) + (33'(parts_minor_q[1]) << 9) + 33'(parts_minor_q[0]);
+    cb_rebuilt_q[LAST] <= ~cb_rebuilt_q[LAST-1];
+    cr_rebuilt_q[LAST] <= ~cr_rebuilt_q[LAST-1];
   end
 
   assign out_valid = valid[LAST];
-  assign out_level = level_q[LAST];
+  assign out_level = level_out;
   assign out_cb = cb_rebuilt_q[LAST];
   assign out_cr = cr_rebuilt_q[LAST];
 
