@@ -447,3 +447,49 @@ cycles after this one.
 
 SRAM wrappers: read data is valid from the cycle after an enabled read until
 the next enabled read. Enables are ``req & ~stall & ~scan_en``.
+
+Floorplan
+---------
+
+The data flow west to east, and so does the floorplan. The coefficient
+buffers sit flush with the south edge in the west half, their pins facing east
+into 8 um channels, with the ring and the rate tables in the strip above them
+under the north ring ports. The lanes run as stripes through the middle, the
+survivor banks stand in one column of two per mode, flush south and facing
+west toward the lanes, and the reconstruction units, mode decision and east
+skid fill the east end. ``flow/floorplan.tcl`` finds each macro by master and
+instance name and scales the plan's x positions to the core it computes.
+
+The outline follows from the synthesized area. The script sums the cell and
+macro area of the netlist, divides by the 52% starting utilization to get the
+core area, and solves for a die of aspect 2.2 with a 1.08 um core margin on
+every side. For the first full netlist (205,000 cells, 33,900 um2 with the
+macros) that gave a die of 389.3 x 177.1 um, aspect 2.198. The plan's
+254 x 115 um assumed 48,000 cells.
+
+Pins follow their interfaces: ``in_*`` on the west edge in bit order,
+``out_*`` on the east edge, and ``clk`` at the middle of the north edge with
+the other north ports beside it. Signals route on M1 to M7.
+
+Power grid
+----------
+
+M1 and M2 carry the cell rails at the 0.54 um row pitch. Straps run on M5
+(0.12 um wide, 2.16 um pitch), M6 (0.288 um, 4.32 um) and M7 (0.544 um,
+8.64 um), and M8 and M9 form a mesh of 1.6 um straps at 21.6 um pitch that
+carries power only. The block's supply pins are on M9. The SRAMs' M4 supply
+stripes join the M5 straps. The M6 to M7 vias use a 0.078 um cut pitch and the
+M8 to M9 vias 0.114 um, because the kit's default via arrays break the deck's
+cut spacing there. The static drop limit is 3% per rail, with 7 mW for each
+256x128 macro and 4 mW for each 256x64 macro. No drop analysis has been run
+yet.
+
+Size
+----
+
+The plan counted about 48,000 to 56,000 cells. The first synthesis gave
+205,000, and the restructured datapath 188,000 (``runs/synth-1.rst``). Most of
+the difference is in the lanes' branch units (ten exact 16-bit squares and
+nine wide pipeline stages each), in the six reconstruction units, and in the
+inverters that QN-only scan flops need. ``NUM_LANES`` stays at three because
+two lanes miss the locked throughput and latency limits.

@@ -4,26 +4,49 @@ Rapakivi-RDOQ (`rdoq`) is the joint Cb-Cr trellis quantizer of a VVC encoder.
 For each chroma TU (4x4 to 32x32) it runs the four-state dependent-quantization
 trellis for the three joint chroma modes side by side, rebuilds each mode's
 best path as a decoder would, measures its true squared error, and streams
-the levels and reconstructed Cb and Cr of the mode with the lowest
+east the levels and reconstructed Cb and Cr of the mode with the lowest
 D + lambda*R. It is one flat ASAP7 macro at 1.1 GHz with nine SRAM macros.
+The design is described in `doc/spec.rst` and its ports in
+`doc/interface.rst`.
 
-Layout picture: not yet (the flow reaches placement; see Status).
+![Placed layout](runs/place.png)
 
 ## Targets and measured results
 
-| target | limit | measured | run |
+The design is not signed off. No routed layout exists yet, so timing below is
+from placement with ideal clocks.
+
+| target | limit | measured | run (commit) |
 |---|---|---|---|
-| TU interval, 32x32 back to back | at most 1,040 cycles | not measured yet | |
-| latency, 32x32, last input to first output | at most 2,150 cycles | not measured yet | |
-| compute clock at SS 0.63 V 100 C, 5% OCV | 909 ps | not measured yet | |
-| cells | about 48,000 planned, 96,000 ceiling | not measured yet | |
-| aspect ratio | 2.15 to 2.25 | not measured yet | |
-| starting utilization | 52% | not measured yet | |
+| TU interval, 32x32 back to back | at most 1,040 cycles | 1,026 | `bench-1` (556faef) |
+| latency, 32x32, last input to first output | at most 2,150 cycles | 1,599 | `bench-1` (556faef) |
+| latency constant per TU size | L(N) = 3N/2 + L0 | L0 = 63 in every run | `bench-1` (556faef) |
+| bit-exact against the model | all runs | 10 of 10 runs | `bench-1` (556faef) |
+| coverage, mutants | 90% lines and branches; 26/30 and 14/20 caught | pass | `bench-1` (556faef) |
+| setup at SS 0.63 V 100 C, 5% OCV, 27 ps | 909 ps period | WNS -164 ps after placement | `place-1` (556faef) |
+| cells | 48,000 planned, 96,000 ceiling | 205,028 | `synth-1` (bb70131) |
+| aspect ratio | 2.15 to 2.25 | 2.198 | `place-1` (556faef) |
+| starting utilization | 52% | 52.0% | `place-1` (556faef) |
+| hold at FF, routing, DRC, LVS, IR drop, power | as in `signoff/rdoq.limits.toml` | not run | |
 
 ## Status
 
-Not signed off. What is closed and what is open is listed below and in
-`signoff/pending`.
+Closed: the specification and interface, the reference model and its cases,
+the full RTL at three lanes, the self-checking testbench (bit-exact, with the
+throughput and latency goals met), coverage and mutants, the four-state and
+scan-shift scripts, constraints for both modes, and the flow through
+placement.
+
+Open:
+
+- Cell count. The synthesized netlist is about four times the planned size
+  and fails the size check (`signoff/pending`). The causes are in
+  `runs/synth-1.rst`.
+- Timing after placement misses the 909 ps period (`runs/place-1.rst`).
+- Clock tree, routing, GDS, hand-off views and a whole sign-off run have not
+  been done.
+- `NUM_LANES` = 2 is not built, because two lanes miss the locked throughput
+  and latency limits.
 
 ## Layout of the repository
 
@@ -34,18 +57,25 @@ Not signed off. What is closed and what is open is listed below and in
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | self-checking top-level testbench |
 | `tests/cases/` | generated stimulus and expected output |
-| `constraints/` | SDC per mode |
+| `tests/unit/` | unit tests of the datapath against the model |
+| `constraints/` | SDC per mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | project checks that the sign-off command does not make |
-| `signoff/` | sign-off configuration and locked limits |
+| `signoff/` | sign-off configuration, locked limits, pending list |
 | `runs/` | run table and run records |
 
 ## Tools
 
-The project needs the installed `signoff` command (the project's sign-off;
-only SIGNOFF PASS is signed off), Yosys with read_slang, OpenROAD, Verilator,
-Icarus Verilog, KLayout and the ASAP7 kit with its OpenROAD platform.
+The project needs the installed `signoff` command, which is its sign-off:
+only SIGNOFF PASS is signed off. It also needs Yosys with read_slang,
+OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 with pytest, and the
+ASAP7 kit with its OpenROAD platform under `$FLOW_HOME/platforms/asap7`.
 
 ## Test
 
     bash .ci/run
+
+This runs `make ci`: the sign-off command's source checks (lock, design,
+bench, coverage, mutants), the model and unit tests, the four-state
+simulation, the flow through global placement, `signoff run --early` on the
+placed database and the floorplan check.
