@@ -340,7 +340,7 @@ Resets
    * - ``rst_n``
      - 4 ``clk`` cycles
      - Every TU in flight is dropped and the output stream ends at once
-       (``out_valid`` low). ``err_proto`` clears. The block waits for a
+       (``out_valid`` and ``out_last`` low). ``err_proto`` clears. The block waits for a
        header. ``in_ready`` falls within 3 ``clk`` edges after ``rst_n`` falls
        and rises 2 to 4 edges after ``rst_n`` rises. A held commit stays held.
        Rate tables are kept.

@@ -5,8 +5,53 @@ The top-level testbench (``tb/rdoq_tb.sv``) drives ``rdoq`` only through its
 ports and checks every output beat against the reference model. The model
 (``model/rdoq_model.py``) computes the expected beats, and its generator
 (``model/gen_cases.py``) writes them with the stimulus into ``tests/cases/``.
-The bench reads those files with ``$readmemh`` and chooses its own gaps,
+The bench reads those files at the start of a run and chooses its own gaps,
 backpressure, resets and ring timing from a seed.
+
+Runs
+----
+
+``design.json`` lists ten runs of the bench. Together they simulate in about
+13 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - run
+     - stimulus
+   * - ``+test=workload``
+     - ten 32x32 TUs back to back, with the first commit held by
+       ``rst_n``. It measures the TU interval and the 32x32 latency.
+   * - ``+test=mixed``
+     - every TU shape behind a smaller and a larger one
+   * - ``+test=backpressure`` (seeds 1 and 2)
+     - input gaps and changing ``out_ready`` duty, then eight 4x4 TUs
+       with ``out_ready`` low for 40 cycles
+   * - ``+test=operands``
+     - Qp', bit depth, CSign, cost shift and lambda over their ranges
+   * - ``+test=saturation``
+     - saturated branch costs, full-scale coefficients and candidates at
+       the 32,767 clip
+   * - ``+test=proto``
+     - misplaced header and data beats, then ``rst_n``
+   * - ``+test=ring``
+     - four rate tables, each committed while the previous one is in use
+   * - ``+test=reset_clk``
+     - ``rst_n`` in mid-traffic, in an input gap, under backpressure,
+       when idle and in each cycle of a commit transfer
+   * - ``+test=reset_ring``
+     - ``ring_rst_n`` and both resets during table loads and commits
+
+The candidate magnitudes reach the 32,767 clip only from z = 65,533 on, which
+needs qsh = 13 or less. At bit depth 11 and Qp' 0 an 8x16 or 4x32 TU has
+qsh = 13 and z = 2a (a is the magnitude of c), so a = 32766 gives z = 65,532, just
+below the clip, and a = 32767 clips both candidates of both quantizers to the
+odd 32767. An 8x32 TU at Qp' 2 gives z = 65,533 for a = 29183 in mode 2, where
+both Q1 candidates are 32767 and Q0 keeps 32766 and 32767. The saturation case
+carries one TU of each kind with lambda 50 and a cost shift of 8. The clipped
+level then costs less than level 0, so a parity 0 transition that wrongly took
+it would change the path.
 
 Case files
 ----------
@@ -75,3 +120,44 @@ A reset drops the TUs in flight. After a reset the bench discards the expected
 beats of every TU that had not finished, resumes the stimulus at the next
 header in ``NAME.beats.hex``, and expects that TU and the following ones in
 full.
+
+Mutants
+-------
+
+A mutant that survives the bench gets a better test, and the RTL is never
+changed to remove one. The survivors below cannot be seen at the ports. The
+first four change only power. The fifth cannot change anything, and the
+sixth shows only where ``interface.rst`` leaves the outputs open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - mutant
+     - why no port sees it
+   * - ``rdoq_coef_buf``: read enable stuck at 1 in the SRAM request
+     - The buffer is read in every unstalled cycle without a write. The
+       sequencer and the backtrace keep their read address between their
+       own reads, so an extra read returns the word already held, and
+       the data of a buffer that neither of them owns is never selected.
+   * - ``rdoq``: survivor bank select stuck at 1 in a bank's read enable
+     - Both banks of the lane are read whenever the backtrace reads one.
+       Only the bank named by ``surv_rd_bank`` is selected, and a
+       write takes the SRAM port ahead of the read.
+   * - ``rdoq_seq``: ``read_req`` stuck at 1 in the buffer read enable
+     - The sequencer reads each word of its buffer four times, once per
+       pair, at the same address, and no write reaches that buffer
+       while it is read.
+   * - ``rdoq_seq``: rate lookup line gate open in every unstalled cycle
+     - The line shifts in idle cycles, but its valid bits stay low, and
+       every user of its class, bank and last bit qualifies them with
+       ``lookup_valid``.
+   * - ``rdoq_branch``: rate bit 9 of the level class 0 entry stuck at 0
+       in the Q0 index 2 lookup of state 0
+     - Q0 index 2 is min((z >> 1) + 1, 32767), at least 1, so level class 0
+       is never selected there.
+   * - ``rdoq_out``: lost reset of ``out_last``
+     - The head register then loads during reset, which changes
+       ``out_last``, ``out_data`` and ``out_tu_*`` only while
+       ``out_valid`` is low. ``interface.rst`` gives no value for them
+       there, so the bench does not check them.

@@ -307,6 +307,22 @@ def case_saturation():
     tus.append(flat_tu(4, 4, 32767, 32767, csign=-1, qp=(45, 45, 45), cost_shift=0, lam=65535))
     tus.append(flat_tu(3, 4, -32768, 32767, bitdepth=11, csign=1, qp=(81, 81, 81), cost_shift=0, lam=65535))
 
+    # candidates at the 32,767 clip
+    # Bit depth 11 and Qp' 0 give an 8x16 or 4x32 TU qsh = 13 and z = 2|c|, so
+    # |c| >= 32767 clips both quantizers, and the 8x32 TU at Qp' 2 reaches the
+    # odd z = 65533 with |c| = 29183 in mode 2. The small lambda and cost shift
+    # make the clipped level cheaper than level 0.
+    near = (32767, -32768, 32766, -32767)
+    for (w, h), csign in (((3, 4), 1), ((2, 5), -1)):
+        n = 1 << (w + h)
+        cb = [rng.choice(near) for _ in range(n)]
+        cr = [rng.choice(near) for _ in range(n)]
+        tus.append(flat_tu(w, h, cb, cr, bitdepth=11, csign=csign, qp=(0, 0, 0), cost_shift=8, lam=50))
+    odd = (29183, -29183, 29184, 32767, -32768)
+    cb = [rng.choice(odd) for _ in range(256)]
+    cr = [rng.choice(odd) for _ in range(256)]
+    tus.append(flat_tu(3, 5, cb, cr, bitdepth=11, csign=1, qp=(2, 2, 2), cost_shift=8, lam=50))
+
     # a normal TU after them
     tus.append(natural_tu(rng, 3, 3))
     return stream(tus)

@@ -523,6 +523,7 @@ module rdoq_tb;
       if (in_ready) fail($sformatf("in_ready is high at edge %0d after rst_n fell", rst_low_edges));
       if (out_valid) fail($sformatf("out_valid is high at edge %0d after rst_n fell", rst_low_edges));
       if (err_proto) fail($sformatf("err_proto is high at edge %0d after rst_n fell", rst_low_edges));
+      if (out_last) fail($sformatf("out_last is high at edge %0d after rst_n fell", rst_low_edges));
     end
     if (rst_n && rst_high_edges <= 2 && in_ready)
       fail($sformatf("in_ready is high at edge %0d after rst_n rose, before 2 edges have passed", rst_high_edges));
