@@ -21,8 +21,63 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Ports that the functional budgets leave out. Scan and test ports are static
+# in functional use and get the north-edge status budget; rst_n is
+# asynchronous, and its zero input delay only starts its set_max_delay bound.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "clk"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the layout flow after placement"
+
+# Crossings between ring_clk and clk, and the asynchronous resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rate_ring.commit_req*"]
+reason = "commit request of the four-phase handshake, from ring_clk into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rate_table.commit_ack*"]
+reason = "commit acknowledge of the four-phase handshake, from clk back into ring_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rate_ring.shadow*"]
+reason = "the shadow table holds still while a commit is pending, and the pending table loads only on the synchronised request"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "reset pins, asynchronous at the pin and synchronised in their own domains"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronisers, and the tester holds both resets steady while it shifts"

@@ -1,0 +1,103 @@
+# Timing ECO on the routed database: repair on extracted parasitics, incremental route
+source flow/backend.tcl
+
+load_clocked_stage 7_route.odb
+set block [ord::get_db_block]
+set reports $build/reports
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+extract_corner_parasitics $build/8_eco_start.spef
+report_corner_slack $reports/eco_start_slack.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_start_electrical.txt
+
+# Cells and connections before the repair
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [llength [$net getITerms]]
+}
+
+# Repair
+global_route -start_incremental
+repair_design
+repair_both_corners
+
+# Only new and resized cells are legalised. Every other cell is locked, so
+# that routed neighbours stay where they are.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+puts "ECO: [llength $changed] cells new or resized"
+
+# Wires of every net whose pins changed or moved are removed, so that the
+# incremental routes replace them.
+set touched {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched $net 1
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]]} {
+    dict set touched $net 1
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [lrange [dict get $cells_before $name] 1 2] ne [$inst getLocation]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched $net 1
+      }
+    }
+  }
+}
+foreach net [dict keys $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [dict size $touched] nets to reroute"
+global_route_clean $reports/eco_congestion.rpt -end_incremental
+
+# Detailed route of the changed nets
+detailed_route \
+  -output_drc $reports/eco_violations.rpt \
+  -verbose 1
+check_routing
+if {[check_antennas -report_file $reports/eco_antennas.txt]} {
+  error "antenna violations after the ECO route"
+}
+global_connect
+check_supplies
+save_stage 8_eco.odb
+
+# Slack after the ECO
+extract_corner_parasitics $build/8_eco.spef
+report_corner_slack $reports/eco_slack.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.txt
+report_checks -path_delay max -group_path_count 5 -digits 1 > $reports/eco_paths.txt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/eco_hold_paths.txt

@@ -1,0 +1,70 @@
+# Placement: timing-driven global placement, repair, legalisation
+source flow/kit.tcl
+
+load_stage 4_scan.odb
+check_constraints
+set reports $build/reports
+
+# Port buffers
+buffer_ports
+
+# Tie cells
+# Synthesis leaves one tie cell per constant in a unit, and repair_design
+# can't buffer a constant net. Each load gets its own tie cell instead.
+foreach {cell pin} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 0.5 $library/$cell/$pin
+}
+
+# Pin channels
+# Hard copies of the soft channel blockages keep every cell of this stage out
+# of the channels. They go again after legalisation, so the channels stay open
+# to the SRAM hold buffers of later stages.
+set channels {}
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend channels [odb::dbBlockage_create [ord::get_db_block] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+# Global placement
+# The scan stage left a rough placement. It is the starting point here.
+global_placement -timing_driven -skip_initial_place -density $::env(PLACE_DENSITY)
+save_stage 5_1_global.odb
+estimate_parasitics -placement
+
+# Electrical repair
+# The functional constraints hold scan_en at 0, and the repair leaves constant
+# nets alone. scan_en switches in shift mode and reaches every scan flop, so
+# its case analysis is lifted while the repair buffers it.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# Timing repair, LVT first and SLVT where a path needs it
+repair_timing -setup -repair_tns 100 -max_passes 4
+report_design_area
+
+# Legalisation
+# Capture flops of the lower survivor banks are drawn into the pin channels
+# between the bank columns, and the nearest legal rows lie above the columns,
+# up to 90 um away. The displacement limit allows for that.
+global_connect
+detailed_placement -max_displacement {40 100}
+foreach blockage $channels {
+  odb::dbBlockage_destroy $blockage
+}
+optimize_mirroring
+check_placement -verbose
+check_supplies
+save_stage 5_place.odb
+
+# Reports at the slow corner, with derates and uncertainty from the SDC
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/place_paths.txt
+report_checks -path_delay max -from [get_cells *u_acs*] -to [get_cells *u_acs*] -group_path_count 5 -digits 1 > $reports/place_acs_paths.txt
+report_worst_slack -max -digits 1 > $reports/place_summary.txt
+report_tns -digits 1 >> $reports/place_summary.txt
+report_design_area >> $reports/place_summary.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt

@@ -1,0 +1,126 @@
+# Synthesis of rdoq for ASAP7 (yosys -c)
+yosys -import
+package require json
+
+set build $::env(BUILD)
+file mkdir $build/reports
+
+set channel [open $::env(DESIGN_JSON)]
+set design [json::json2dict [read $channel]]
+close $channel
+set top [dict get $design top]
+
+# Kit views
+set map_libs {}
+foreach lib $::env(LIBS_SS) {
+  if {[string match "*_$::env(SYNTH_VT)_SS_*" [file tail $lib]]} {
+    lappend map_libs $lib
+  }
+}
+set flop_lib [lsearch -inline $map_libs *_SEQ_*]
+foreach lib [concat $map_libs $::env(MACRO_LIBS)] {
+  read_liberty -lib $lib
+}
+
+# Elaboration
+set include_args {}
+foreach folder [dict get $design inc] {
+  lappend include_args -I $folder
+}
+read_slang --top $top -D SYNTHESIS --ignore-assertions --keep-hierarchy --no-implicit-memories {*}$include_args {*}[dict get $design files]
+setattr -unset init
+hierarchy -check -top $top
+
+# Generic synthesis
+# Adders go through the Kogge-Stone carry map and no full-adder cells, because
+# the kit's FAx1 and HAxp5 chains are too slow for 909 ps at SS.
+synth -top $top -booth -run :fine
+synth -top $top -noabc -run fine: -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+opt -purge
+
+# Flops
+# Every flop becomes DFFHQNx1, the cell that the scan swap replaces with SDFHx1.
+yosys rename -wire {t:$_*DFF*}
+set flop_dont_use {}
+foreach cell {DFFHQNx2* DFFHQNx3* DFFHQx4* DFFL* DFFASR* DHL* DLL* SDF* ICG*} {
+  lappend flop_dont_use -dont_use $cell
+}
+dfflibmap -liberty $flop_lib {*}$flop_dont_use
+opt
+
+# Logic mapping
+set constraints $build/reports/abc.constr
+set channel [open $constraints w]
+puts $channel "set_driving_cell $::env(ABC_DRIVER)"
+puts $channel "set_load $::env(ABC_LOAD)"
+close $channel
+set lib_args {}
+foreach lib $map_libs {
+  lappend lib_args -liberty $lib
+}
+set dont_use_args {}
+foreach cell $::env(DONT_USE) {
+  lappend dont_use_args -dont_use $cell
+}
+setundef -zero
+abc -D $::env(CLOCK_PERIOD) -constr $constraints {*}$lib_args {*}$dont_use_args
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
+insbuf -buf BUFx2_ASAP7_75t_L A Y
+
+# Cells per unit, while the hierarchy is still there
+set stat_args {}
+foreach lib [concat $map_libs $::env(MACRO_LIBS)] {
+  lappend stat_args -liberty $lib
+}
+tee -q -o $build/reports/synth_stat.txt stat {*}$stat_args -top $top
+tee -q -o $build/reports/synth_stat.json stat -json {*}$stat_args -top $top
+set channel [open $build/reports/synth_stat.json]
+set text [read $channel]
+close $channel
+set modules [dict get [json::json2dict [string range $text [string first "\n\{" $text] end]] modules]
+
+proc tally {name} {
+  set cells 0
+  set flops 0
+  dict for {type count} [dict get $::modules "\\$name" num_cells_by_type] {
+    if {[dict exists $::modules "\\$type"]} {
+      lassign [tally $type] below_cells below_flops
+      incr cells [expr {$count * $below_cells}]
+      incr flops [expr {$count * $below_flops}]
+    } else {
+      incr cells $count
+      if {[string match DFF* $type]} {
+        incr flops $count
+      }
+    }
+  }
+  return [list $cells $flops]
+}
+
+set units {}
+foreach name [dict keys $modules] {
+  set name [string range $name 1 end]
+  set unit [lindex [split $name \$] 0]
+  lassign [tally $name] cells flops
+  if {![dict exists $units $unit]} {
+    dict set units $unit {0 0 0}
+  }
+  lassign [dict get $units $unit] count total total_flops
+  dict set units $unit [list [incr count] [incr total $cells] [incr total_flops $flops]]
+}
+set channel [open $build/reports/synth_units.txt w]
+puts $channel [format "%-20s %9s %11s %9s %9s" unit instances "cells each" cells flops]
+foreach {unit entry} [lsort -stride 2 -index {1 1} -integer -decreasing $units] {
+  lassign $entry count cells flops
+  puts $channel [format "%-20s %9d %11d %9d %9d" $unit $count [expr {$cells / $count}] $cells $flops]
+}
+close $channel
+
+# Flat netlist
+flatten
+opt_clean -purge
+check -assert -mapped
+tee -q -o $build/reports/synth_flat.txt stat {*}$stat_args
+write_verilog -noattr -noexpr -nohex -nodec $build/synth.v

@@ -1,0 +1,51 @@
+# Hand-off views of the final layout, one kind per session (VIEW = common, ss or ff)
+source flow/kit.tcl
+
+set view $::env(VIEW)
+set views $build/views
+file mkdir $views
+set ::clock_tree_built 1
+
+# Abstract, netlist, parasitics and constraints, at the slow corner
+if {$view eq "common"} {
+  set ::env(CORNERS) ss
+  read_kit_libs
+  read_db $build/final.odb
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  write_abstract_lef -bloat_occupied_layers $views/$top.lef
+  write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L TAPCELL_ASAP7_75t_L} $views/$top.v
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $views/$top.spef
+  read_constraints constraints/func.sdc
+  set_propagated_clock [all_clocks]
+  write_sdc -no_timestamp $views/$top.sdc
+  exit
+}
+
+# Liberty at one corner. Only that corner is loaded, because with several
+# the fast view gets the slow clock-to-output. The model is written from the
+# functional SDC without its set_driving_cell, which write_timing_model
+# would otherwise count into every arc.
+if {$view ni {ss ff}} {
+  error "VIEW must be common, ss or ff, not $view"
+}
+set ::env(CORNERS) $view
+read_kit_libs
+read_db $build/final.odb
+read_spef $views/$top.spef
+
+set channel [open constraints/func.sdc]
+set text [read $channel]
+close $channel
+set lines [lsearch -all -inline -not -regexp [split $text "\n"] {^\s*set_driving_cell\s}]
+if {[llength $lines] != [llength [split $text "\n"]] - 1} {
+  error "constraints/func.sdc: expected exactly one set_driving_cell line"
+}
+set channel [open $views/func_undriven.sdc w]
+puts $channel [join $lines "\n"]
+close $channel
+read_constraints $views/func_undriven.sdc
+set_propagated_clock [all_clocks]
+
+write_timing_model -library_name ${top}_$view -cell_name $top $views/${top}_$view.lib
