@@ -48,3 +48,23 @@ record beside this file.
      - not routed
      - 206,590
      - 36,713
+   * - ``synth-2``
+     - ae64d66
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 189,687
+     - 33,264 with macros
+   * - ``place-2``
+     - 6de5566
+     - detailed placement with repair
+     - -3.4
+     - -0.003
+     - not timed (ideal clocks)
+     - not routed
+     - not routed
+     - 186,088 placed
+     - 35,982
