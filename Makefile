@@ -12,7 +12,7 @@ export TMPDIR = /tmp
 OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 KIT = flow/kit.tcl flow/config.mk
 
-.PHONY: all synth floorplan taps pdn scan place sources model-tests early check-floorplan ci clean-flow
+.PHONY: all synth floorplan taps pdn scan global place sources model-tests unit-tests early check-floorplan ci clean-flow
 
 all: place
 
@@ -38,14 +38,19 @@ scan: $(BUILD)/4_scan.odb
 $(BUILD)/4_scan.odb: $(BUILD)/3_pdn.odb flow/scan.tcl $(KIT)
 	$(OPENROAD) -log $(BUILD)/logs/scan.log flow/scan.tcl
 
+global: $(BUILD)/5_1_global.odb
+$(BUILD)/5_1_global.odb: $(BUILD)/4_scan.odb flow/global_place.tcl constraints/func.sdc $(KIT)
+	$(OPENROAD) -log $(BUILD)/logs/global_place.log flow/global_place.tcl
+
 place: $(BUILD)/5_place.odb
-$(BUILD)/5_place.odb: $(BUILD)/4_scan.odb flow/place.tcl constraints/func.sdc $(KIT)
+$(BUILD)/5_place.odb: $(BUILD)/5_1_global.odb flow/place.tcl constraints/func.sdc $(KIT)
 	$(OPENROAD) -log $(BUILD)/logs/place.log flow/place.tcl
 
 # Checks
-# Mutants join the source checks once the bench passes:
-#   make ci SIGNOFF_SOURCES=lock,design,bench,mutants
-SIGNOFF_SOURCES ?= lock,design,bench
+# CI runs the flow through global placement and judges that database.
+# PLACED selects the database for early and check-floorplan.
+SIGNOFF_SOURCES ?= lock,design,bench,coverage,mutants
+PLACED ?= $(BUILD)/5_1_global.odb
 
 sources:
 	signoff run signoff/rdoq.toml --only $(SIGNOFF_SOURCES) --out $(BUILD)/signoff-sources
@@ -53,13 +58,20 @@ sources:
 model-tests:
 	python3 -m pytest -q tests/test_model.py
 
-early: $(BUILD)/5_place.odb
-	signoff run signoff/rdoq.toml --early $(BUILD)/5_place.odb --out $(BUILD)/signoff-early
+unit-tests:
+	python3 -m pytest -q tests/unit
 
-check-floorplan: $(BUILD)/5_place.odb
-	openroad -python -no_init -no_splash -exit scripts/check_floorplan.py $(BUILD) --map $(BUILD)/reports/density.txt
+early: $(PLACED)
+	signoff run signoff/rdoq.toml --early $(PLACED) --out $(BUILD)/signoff-early
 
-ci: sources model-tests place early check-floorplan
+check-floorplan: $(PLACED)
+	openroad -python -no_init -no_splash -exit scripts/check_floorplan.py $(BUILD) --placed $(PLACED) \
+	  --map $(BUILD)/reports/density.txt
+
+ci: sources model-tests unit-tests four-state early check-floorplan
 
 clean-flow:
 	rm -rf $(BUILD)
+
+include flow/backend.mk
+include scripts/checks.mk

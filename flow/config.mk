@@ -22,9 +22,11 @@ export DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_7
 
 # Run
 export THREADS ?= 4
-export CLOCK_PERIOD = 909
 
 # Synthesis
+# ABC maps for 700 ps: the 909 ps period less 27 ps uncertainty, about 45 ps
+# of derate, 15 ps of setup and 120 ps that placement adds to wires.
+export SYNTH_DELAY_TARGET = 700
 export SYNTH_VT = LVT
 export FLOP_CELL = DFFHQNx1_ASAP7_75t_L
 export ABC_DRIVER = BUFx2_ASAP7_75t_L

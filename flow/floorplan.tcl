@@ -11,8 +11,12 @@ check_constraints
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set site_width 0.054
-set row_height 0.270
+foreach library [[ord::get_db] getLibs] {
+  set site [$library findSite asap7sc7p5t]
+  if {$site ne "NULL"} break
+}
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
 
 # Outline from the synthesized area
 set cell_area 0.0
@@ -38,7 +42,7 @@ initialize_floorplan -site asap7sc7p5t \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
-# The plan gives x positions on a 254 um core; they scale with the real one.
+# The x ranges below are set out on a 254 um core and scale with the real one.
 set scale [expr {$core_width / 254.0}]
 proc plan_x {x} {
   return [expr {$::margin + $x * $::scale}]

@@ -61,7 +61,7 @@ proc check_constraints {} {
   }
 }
 
-# Every supply pin must sit on its net, and each net must reach its pins.
+# Every supply pin must sit on a net of its own kind.
 proc check_supplies {} {
   set loose 0
   foreach inst [[ord::get_db_block] getInsts] {

@@ -1,37 +1,9 @@
-# Placement: timing-driven global placement, repair, legalisation
+# Placement: electrical and timing repair, legalisation
 source flow/kit.tcl
 
-load_stage 4_scan.odb
+load_stage 5_1_global.odb
 check_constraints
 set reports $build/reports
-
-# Port buffers
-buffer_ports
-
-# Tie cells
-# Synthesis leaves one tie cell per constant in a unit, and repair_design
-# can't buffer a constant net. Each load gets its own tie cell instead.
-foreach {cell pin} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
-  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
-  repair_tie_fanout -separation 0.5 $library/$cell/$pin
-}
-
-# Pin channels
-# Hard copies of the soft channel blockages keep every cell of this stage out
-# of the channels. They go again after legalisation, so the channels stay open
-# to the SRAM hold buffers of later stages.
-set channels {}
-foreach blockage [[ord::get_db_block] getBlockages] {
-  if {[$blockage isSoft]} {
-    set box [$blockage getBBox]
-    lappend channels [odb::dbBlockage_create [ord::get_db_block] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-
-# Global placement
-# The scan stage left a rough placement. It is the starting point here.
-global_placement -timing_driven -skip_initial_place -density $::env(PLACE_DENSITY)
-save_stage 5_1_global.odb
 estimate_parasitics -placement
 
 # Electrical repair
@@ -52,12 +24,16 @@ report_design_area
 # up to 90 um away. The displacement limit allows for that.
 global_connect
 detailed_placement -max_displacement {40 100}
-foreach blockage $channels {
-  odb::dbBlockage_destroy $blockage
-}
 optimize_mirroring
 check_placement -verbose
 check_supplies
+
+# The hard channel copies of global placement go, and the soft ones stay.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {![$blockage isSoft]} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 save_stage 5_place.odb
 
 # Reports at the slow corner, with derates and uncertainty from the SDC

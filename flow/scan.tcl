@@ -124,6 +124,17 @@ proc snake {flops} {
   return $order
 }
 
+# Flops behind one clock gate follow each other, in the order in which the
+# snake first meets their gate. Shift paths then mostly stay on one clock
+# branch, where the skew is small, and need few hold buffers.
+proc by_gate {order} {
+  set groups {}
+  foreach flop $order {
+    dict lappend groups [[[lindex $flop 0] findITerm CLK] getNet] $flop
+  }
+  return [concat {*}[dict values $groups]]
+}
+
 # Chain assignment: clk flops in stripes of equal count from west to east,
 # the ring_clk flops in a chain of their own.
 set chains {}
@@ -133,9 +144,9 @@ set chain_count $::env(SCAN_CHAINS_CLK)
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set first [expr {$chain * $count / $chain_count}]
   set last [expr {($chain + 1) * $count / $chain_count - 1}]
-  lappend chains [snake [lrange $clk_flops $first $last]]
+  lappend chains [by_gate [snake [lrange $clk_flops $first $last]]]
 }
-lappend chains [snake $groups(ring_clk)]
+lappend chains [by_gate [snake $groups(ring_clk)]]
 
 # Stitching
 # The first stage of a synchroniser must feed its second stage alone, so it

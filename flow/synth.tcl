@@ -63,7 +63,7 @@ foreach cell $::env(DONT_USE) {
   lappend dont_use_args -dont_use $cell
 }
 setundef -zero
-abc -D $::env(CLOCK_PERIOD) -constr $constraints {*}$lib_args {*}$dont_use_args
+abc -D $::env(SYNTH_DELAY_TARGET) -constr $constraints {*}$lib_args {*}$dont_use_args
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L

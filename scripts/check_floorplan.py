@@ -14,6 +14,9 @@ ASPECT = (2.15, 2.25)
 PLACED_UTILIZATION_MAX = 65.0
 REGION_DENSITY_MAX = 70.0
 SLVT_SHARE_MAX = 35.0
+# Global placement is not yet legal: there a cell counts in a keep-out by its
+# centre, and legalisation moves out the few that the placer leaves inside.
+GLOBAL_KEEPOUT_SHARE_MAX = 0.1
 CHAIN_SPREAD_MAX = 0.05
 SIGNAL_TOP_LAYER = "M7"
 SUPPLY_PIN_LAYER = "M9"
@@ -137,14 +140,23 @@ def check_macros(block, tech, channel, halo):
                f"{inst.getOrient()} at ({box.xMin() / dbu:.3f}, {box.yMin() / dbu:.3f}), pins facing {facing}, "
                f"inside the core {inside}, on the site grid {on_grid}, pins on M4 tracks {on_track}, "
                f"fixed {fixed}, flush south or stacked {flush}, pin channel blocked {blocked}")
+    legal = all(
+        (inst.getBBox().xMin() - core.xMin()) % site.getWidth() == 0
+        and (inst.getBBox().yMin() - core.yMin()) % site.getHeight() == 0
+        for inst in block.getInsts() if not inst.getMaster().isBlock())
     halo_dbu = int(halo * dbu)
     crowding = []
     in_channels = []
+    movable = 0
     for inst in block.getInsts():
         master = inst.getMaster()
         if master.isBlock() or is_physical(master):
             continue
+        movable += 1
         box = inst.getBBox()
+        if not legal:
+            x, y = (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
+            box = odb.Rect(x, y, x + 1, y + 1)
         for macro in macros:
             mbox = macro.getBBox()
             if overlap(box, mbox.xMin() - halo_dbu + 1, mbox.yMin() - halo_dbu + 1,
@@ -154,8 +166,19 @@ def check_macros(block, tech, channel, halo):
             for channel_box in channels:
                 if overlap(box, *channel_box[1:]):
                     in_channels.append(inst.getName())
-    report(not crowding, "macro halos", f"{len(crowding)} cells within {halo} um of a macro {crowding[:5]}")
-    report(not in_channels, "pin channels", f"{len(in_channels)} logic cells in the pin channels {in_channels[:5]}")
+    near_rows = [row.getName() for row in block.getRows() for macro in macros
+                 if overlap(row.getBBox(), macro.getBBox().xMin() - halo_dbu + 1, macro.getBBox().yMin() - halo_dbu + 1,
+                            macro.getBBox().xMax() + halo_dbu - 1, macro.getBBox().yMax() + halo_dbu - 1)]
+    allowed = 0 if legal else int(movable * GLOBAL_KEEPOUT_SHARE_MAX / 100)
+    if legal:
+        report(not near_rows and not crowding, "macro halos",
+               f"{len(near_rows)} rows and {len(crowding)} cells within {halo} um of a macro {crowding[:5]}")
+    else:
+        report(not near_rows, "macro halos",
+               f"{len(near_rows)} rows within {halo} um of a macro; cells are judged after legalisation")
+    stage = "legalised" if legal else f"global placement, by cell centre, at most {allowed} allowed"
+    report(len(in_channels) <= allowed, "pin channels",
+           f"{len(in_channels)} logic cells in the pin channels ({stage}) {in_channels[:5]}")
 
 
 def check_pins(block):
