@@ -68,3 +68,13 @@ record beside this file.
      - not routed
      - 186,088 placed
      - 35,982
+   * - ``bench-2``
+     - f1cacac
+     - RTL bench, 10 runs pass; coverage and mutants pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

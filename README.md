@@ -20,11 +20,11 @@ from placement with ideal clocks.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| TU interval, 32x32 back to back | at most 1,040 cycles | 1,026 | `bench-1` (f1cacac) |
-| latency, 32x32, last input to first output | at most 2,150 cycles | 1,600 | `bench-1` (f1cacac) |
-| latency constant per TU size | L(N) = 3N/2 + L0 | L0 = 64 in every run | `bench-1` (f1cacac) |
-| bit-exact against the model | all runs | 10 of 10 runs | `bench-1` (f1cacac) |
-| coverage, mutants | 90% lines and branches; 26/30 and 14/20 caught | 99.9% lines, 99.1% branches; 28/30 and 15/20 | `bench-1` (f1cacac) |
+| TU interval, 32x32 back to back | at most 1,040 cycles | 1,026 | `bench-2` (f1cacac) |
+| latency, 32x32, last input to first output | at most 2,150 cycles | 1,600 | `bench-2` (f1cacac) |
+| latency constant per TU size | L(N) = 3N/2 + L0 | L0 = 64 in every run | `bench-2` (f1cacac) |
+| bit-exact against the model | all runs | 10 of 10 runs | `bench-2` (f1cacac) |
+| coverage, mutants | 90% lines and branches; 26/30 and 14/20 caught | 99.9% lines, 99.1% branches; 28/30 and 15/20 | `bench-2` (f1cacac) |
 | setup at SS 0.63 V 100 C, 5% OCV, 27 ps | 909 ps period | WNS -3.4 ps after placement, ideal clocks | `place-2` (6de5566) |
 | cells | 48,000 planned, 96,000 ceiling | 189,687 | `synth-2` (ae64d66) |
 | aspect ratio | 2.15 to 2.25 | 2.202 | `place-2` (6de5566) |
