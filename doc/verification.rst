@@ -126,8 +126,10 @@ Mutants
 
 A mutant that survives the bench gets a better test, and the RTL is never
 changed to remove one. The survivors below cannot be seen at the ports. The
-first four change only power. The fifth cannot change anything, and the
-sixth shows only where ``interface.rst`` leaves the outputs open.
+first four change only power and the fifth cannot change anything. The sixth
+was a survivor until ``interface.rst`` stated that ``out_last`` is low in
+reset and the bench checked it. It is kept in the table until a mutant run
+shows it caught.
 
 .. list-table::
    :header-rows: 1
@@ -159,5 +161,5 @@ sixth shows only where ``interface.rst`` leaves the outputs open.
    * - ``rdoq_out``: lost reset of ``out_last``
      - The head register then loads during reset, which changes
        ``out_last``, ``out_data`` and ``out_tu_*`` only while
-       ``out_valid`` is low. ``interface.rst`` gives no value for them
-       there, so the bench does not check them.
+       ``out_valid`` is low. The bench now checks ``out_last`` low while
+       ``rst_n`` is low.
