@@ -110,7 +110,8 @@ on) in ``design.json``. A row whose test does not exist yet says so.
      - minor
      - The SRAM wrapper captures read data after every enabled read and
        holds it.
-     - Every bit-exact run; the four-state Icarus run (not built yet).
+     - Every bit-exact run; ``scripts/four_state_sim.py`` (four-state Icarus
+       run, no control output unknown after reset).
    * - R13
      - The ring shifted and took a commit while its domain was in reset.
      - minor
