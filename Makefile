@@ -68,7 +68,8 @@ check-floorplan: $(PLACED)
 	openroad -python -no_init -no_splash -exit scripts/check_floorplan.py $(BUILD) --placed $(PLACED) \
 	  --map $(BUILD)/reports/density.txt
 
-ci: sources model-tests unit-tests four-state early check-floorplan
+# The flow goes first, so that make -j2 runs the other checks beside it.
+ci: early check-floorplan sources model-tests unit-tests four-state
 
 clean-flow:
 	rm -rf $(BUILD)

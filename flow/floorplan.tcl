@@ -44,7 +44,7 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # The x ranges below are set out on a 254 um core and scale with the real one.
 set scale [expr {$core_width / 254.0}]
-proc plan_x {x} {
+proc scaled_x {x} {
   return [expr {$::margin + $x * $::scale}]
 }
 proc on_site {x} {
@@ -113,7 +113,7 @@ set pitch [expr {$sram_width + $channel}]
 
 # Coefficient buffers, x 14 to 88, mirrored so that their pins face east
 set span [expr {(88 - 14) * $scale}]
-set x0 [expr {[plan_x 14] + max(0.0, ($span - 3 * $pitch) / 2)}]
+set x0 [expr {[scaled_x 14] + max(0.0, ($span - 3 * $pitch) / 2)}]
 set column 0
 foreach entry [lsort -integer -index 0 $coef_buffers] {
   set name [lindex $entry 1]
@@ -126,7 +126,7 @@ foreach entry [lsort -integer -index 0 $coef_buffers] {
 
 # Survivor banks, x 146 to 220, one column of two per mode, pins facing west
 set span [expr {(220 - 146) * $scale}]
-set x0 [expr {[plan_x 146] + max(0.0, ($span - 3 * $pitch) / 2)}]
+set x0 [expr {[scaled_x 146] + max(0.0, ($span - 3 * $pitch) / 2)}]
 foreach entry [lsort -integer -index 1 $survivor_banks] {
   lassign $entry mode parity name
   set x [on_site [expr {$x0 + [lsearch $modes $mode] * $pitch + $channel}]]
@@ -212,7 +212,7 @@ foreach name $east {
 
 # North edge: the ring above the rate-table strip, clk at the middle, and
 # each scan chain's ports above the stripe of flops that the chain covers.
-set x [plan_x 30]
+set x [scaled_x 30]
 foreach name {ring_clk ring_rst_n ring_in ring_shift ring_commit ring_out scan_in[16] scan_out[16]} {
   place_port $name M5 $x $die_height
   set x [expr {$x + 1.0}]

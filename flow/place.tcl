@@ -24,9 +24,6 @@ report_design_area
 # up to 90 um away. The displacement limit allows for that.
 global_connect
 detailed_placement -max_displacement {40 100}
-optimize_mirroring
-check_placement -verbose
-check_supplies
 
 # The hard channel copies of global placement go, and the soft ones stay.
 foreach blockage [[ord::get_db_block] getBlockages] {
@@ -34,6 +31,9 @@ foreach blockage [[ord::get_db_block] getBlockages] {
     odb::dbBlockage_destroy $blockage
   }
 }
+optimize_mirroring
+check_placement -verbose
+check_supplies
 save_stage 5_place.odb
 
 # Reports at the slow corner, with derates and uncertainty from the SDC

@@ -27,7 +27,10 @@ set include_args {}
 foreach folder [dict get $design inc] {
   lappend include_args -I $folder
 }
+# No unpacked array is a memory here: the SRAMs are macros, and the delay
+# lines sit behind separate clock gates, which memory mapping refuses.
 read_slang --top $top -D SYNTHESIS --ignore-assertions --keep-hierarchy --no-implicit-memories {*}$include_args {*}[dict get $design files]
+# Power-up values are dropped, since no flop of the kit has one.
 setattr -unset init
 hierarchy -check -top $top
 

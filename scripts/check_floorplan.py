@@ -6,7 +6,7 @@ from pathlib import Path
 
 import odb
 
-# Targets of the plan. The region limits leave room for the clock tree and
+# Floorplan and scan targets. The region limits leave room for the clock tree and
 # timing repair, which add 7 to 10 points before routing.
 UTILIZATION = 52.0
 UTILIZATION_TOLERANCE = 1.0
@@ -20,7 +20,8 @@ GLOBAL_KEEPOUT_SHARE_MAX = 0.1
 CHAIN_SPREAD_MAX = 0.05
 SIGNAL_TOP_LAYER = "M7"
 SUPPLY_PIN_LAYER = "M9"
-PLAN_WIDTH = 254.0
+# Region x ranges are set out on a 254 um core and scale with the real one.
+REFERENCE_WIDTH = 254.0
 SETTINGS = {"CORE_UTILIZATION": "52", "SCAN_CHAINS_CLK": "16", "MAX_ROUTING_LAYER": "M7"}
 
 failures = []
@@ -389,19 +390,19 @@ def check_vt(block):
 def check_regions(block):
     dbu = block.getDbUnitsPerMicron()
     core = block.getCoreArea()
-    scale = (core.xMax() - core.xMin()) / (PLAN_WIDTH * dbu)
+    scale = (core.xMax() - core.xMin()) / (REFERENCE_WIDTH * dbu)
 
-    def plan_x(x):
+    def scaled_x(x):
         return int(core.xMin() + x * dbu * scale)
 
     coef = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().getName() == "fakeram_256x128"]
     strip_low = max(box.yMax() for box in coef)
-    strip = region_density(block, plan_x(14), strip_low, plan_x(88), core.yMax())
-    band = region_density(block, plan_x(88), core.yMin(), plan_x(146), core.yMax())
+    strip = region_density(block, scaled_x(14), strip_low, scaled_x(88), core.yMax())
+    band = region_density(block, scaled_x(88), core.yMin(), scaled_x(146), core.yMax())
     report(strip <= REGION_DENSITY_MAX, "rate-table strip density",
-           f"{strip:.1f}% above the coefficient buffers, x 14 to 88 of the plan (at most {REGION_DENSITY_MAX}%)")
+           f"{strip:.1f}% above the coefficient buffers, x 14 to 88 scaled (at most {REGION_DENSITY_MAX}%)")
     report(band <= REGION_DENSITY_MAX, "lane band density",
-           f"{band:.1f}% at x 88 to 146 of the plan (at most {REGION_DENSITY_MAX}%)")
+           f"{band:.1f}% at x 88 to 146 scaled (at most {REGION_DENSITY_MAX}%)")
 
 
 def write_map(block, path, step=20.0):
