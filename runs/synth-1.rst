@@ -5,6 +5,16 @@ Run ``synth-1``: ``make synth`` (``flow/synth.tcl``) at commit bb70131, three
 lanes, LVT SS Liberty, 909 ps target. The netlist is flat and every flop is
 DFFHQNx1.
 
+The first attempt stopped in the final check::
+
+   Warning: Cell rdoq.g_lane[0].u_lane.cb_q is an unmapped internal cell of type $mem_v2.
+   ERROR: Found 27 problems in 'check -assert'.
+
+``read_slang`` took every unpacked array for a memory, and ``memory_map``
+refused the lanes' delay lines, whose stages sit behind separate clock gates.
+The design has no inferred memory (the SRAMs are macros), so the sources are
+now read with ``--no-implicit-memories``.
+
 Cells per unit, from ``build/rdoq/reports/synth_units.txt``:
 
 .. list-table::
