@@ -463,9 +463,9 @@ instance name and scales the plan's x positions to the core it computes.
 The outline follows from the synthesized area. The script sums the cell and
 macro area of the netlist, divides by the 52% starting utilization to get the
 core area, and solves for a die of aspect 2.2 with a 1.08 um core margin on
-every side. For the first full netlist (205,000 cells, 33,900 um2 with the
-macros) that gave a die of 389.3 x 177.1 um, aspect 2.198. The plan's
-254 x 115 um assumed 48,000 cells.
+every side. For the current netlist (189,700 cells, 33,264 um2 with the
+macros) that gives a die of 382.2 x 173.6 um, aspect 2.202 (run ``place-2``).
+The plan's 254 x 115 um assumed 48,000 cells.
 
 Pins follow their interfaces: ``in_*`` on the west edge in bit order,
 ``out_*`` on the east edge, and ``clk`` at the middle of the north edge with
@@ -488,7 +488,8 @@ Size
 ----
 
 The plan counted about 48,000 to 56,000 cells. The first synthesis gave
-205,000, and the restructured datapath 188,000 (``runs/synth-1.rst``). Most of
+205,000, and the restructured datapath 189,700 (``runs/synth-1.rst``,
+``runs/place-2.rst``). Most of
 the difference is in the lanes' branch units (ten exact 16-bit squares and
 nine wide pipeline stages each), in the six reconstruction units, and in the
 inverters that QN-only scan flops need. ``NUM_LANES`` stays at three because
