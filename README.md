@@ -26,7 +26,7 @@ from placement with ideal clocks.
 | bit-exact against the model | all runs | 10 of 10 runs | `bench-2` (f1cacac) |
 | coverage, mutants | 90% lines and branches; 26/30 and 14/20 caught | 99.9% lines, 99.1% branches; 28/30 and 15/20 | `bench-2` (f1cacac) |
 | setup at SS 0.63 V 100 C, 5% OCV, 27 ps | 909 ps period | WNS -3.4 ps after placement, ideal clocks | `place-2` (6de5566) |
-| cells | 48,000 planned, 96,000 ceiling | 189,687 | `synth-2` (ae64d66) |
+| cells | 48,000 planned, 96,000 ceiling | 187,890 (177,660 logic cells) | `synth-2` (ae64d66, flow dccd9e2) |
 | aspect ratio | 2.15 to 2.25 | 2.202 | `place-2` (6de5566) |
 | starting utilization | 52% | 52.0% (56% placed) | `place-2` (6de5566) |
 | hold at FF, routing, DRC, LVS, IR drop, power | as in `signoff/rdoq.limits.toml` | not run | |
