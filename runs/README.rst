@@ -50,13 +50,13 @@ record beside this file.
      - 36,713
    * - ``synth-2``
      - ae64d66
-     - synthesis
+     - synthesis (ABC at 909 ps, then at 700 ps from flow dccd9e2)
      - 
      - 
      - 
      - 
      - 
-     - 189,687
+     - 189,687, then 187,890
      - 33,264 with macros
    * - ``place-2``
      - 6de5566
