@@ -78,3 +78,13 @@ record beside this file.
      - 
      - 
      - 
+   * - ``cts-1``
+     - flow dccd9e2 and back-half scripts of this session
+     - clock tree with repair (no routing)
+     - -20.3 (SS)
+     - -0.044
+     - +10.7 SS, +7.2 FF
+     - not routed
+     - not routed
+     - 206,208 placed
+     - 

@@ -29,7 +29,9 @@ from placement with ideal clocks.
 | cells | 48,000 planned, 96,000 ceiling | 187,890 (177,660 logic cells) | `synth-2` (ae64d66, flow dccd9e2) |
 | aspect ratio | 2.15 to 2.25 | 2.202 | `place-2` (6de5566) |
 | starting utilization | 52% | 52.0% (56% placed) | `place-2` (6de5566) |
-| hold at FF, routing, DRC, LVS, IR drop, power | as in `signoff/rdoq.limits.toml` | not run | |
+| setup and hold after the clock tree, placement parasitics | 909 ps; hold at FF | setup -20.3 ps at SS, hold +10.7 ps SS and +7.2 ps FF | `cts-1` |
+| clock skew of `clk` flops | small | 71.8 ps spread at SS, 41.6 ps at FF | `cts-1` |
+| routing, DRC, LVS, IR drop, power, extracted timing | as in `signoff/rdoq.limits.toml` | not run | |
 
 ## Status
 
@@ -47,8 +49,11 @@ Open:
 - Timing meets the period at placement within 3.4 ps, with ideal clocks
   (`runs/place-2.rst`). The placer does not keep the units in the plan's
   bands (see the picture); no regions constrain them yet.
-- Clock tree, routing, GDS, hand-off views and a whole sign-off run have not
-  been done.
+- The clock tree is built (`runs/cts-1.rst`), but routing, GDS, hand-off
+  views and a whole sign-off run have not been done. Detailed routing of
+  about 206,000 cells needs an estimated 55 to 65 GB, more than the 48 GB of
+  the machine this project runs on, so the cell count has to come down (or
+  the lanes be hardened as blocks) before the design can be routed here.
 - `NUM_LANES` = 2 is not built, because two lanes miss the locked throughput
   and latency limits.
 
