@@ -166,3 +166,23 @@ proc repair_both_corners {} {
   repair_timing -hold -hold_margin 10
   set_dont_use $delay_cells
 }
+
+# The detailed router of this kit needs about 0.3 GB per 1,000 instances
+# (31 GB measured at 110,000). The stage stops ahead of it when the machine
+# has less memory free than that, since running out would also stop every
+# other job on the machine.
+proc check_route_memory {} {
+  set instances [llength [[ord::get_db_block] getInsts]]
+  set needed [expr {0.3 * $instances / 1000.0}]
+  set channel [open /proc/meminfo]
+  set text [read $channel]
+  close $channel
+  if {![regexp {MemAvailable:\s+([0-9]+) kB} $text -> available]} {
+    error "no MemAvailable line in /proc/meminfo"
+  }
+  set available [expr {$available / 1048576.0}]
+  puts [format "detailed route: %d instances need about %.0f GB, %.0f GB available" $instances $needed $available]
+  if {$available < $needed} {
+    error [format "detailed route needs about %.0f GB and only %.0f GB are available" $needed $available]
+  }
+}

@@ -40,60 +40,60 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter 40 \
   -balance_levels \
   -repair_clock_nets
+
+# Long clock wires
+# The tree builder hangs small, spread-out groups of flops straight on its
+# branch nets, with wires of 100 um and more, and their clock pins then see
+# up to 170 ps of slew at SS. A buffer every 60 um of clock wire brings every
+# clock pin under the 60 ps that signoff allows at TT.
+repair_clock_nets -max_wire_length 60
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Clock trimming
-# The tree builder leaves whole clock-gate groups far apart at SS, because
-# gates with small subtrees end up later than those with deep ones. Each
-# group, and each leaf of the free-running tree, whose flops arrive well
-# before the latest tenth of all flops gets delay cells on its clock input.
-# This narrows the skew that setup paths and port registers see.
+# The tree builder leaves the flops of the clock gates far apart at SS:
+# gates with small subtrees end up later than those with deep ones, and a
+# gate whose flops are spread wide has leaves far apart too. Every leaf
+# whose flops arrive well before the latest tenth of all flops gets delay
+# cells on its clock input. This narrows the skew that setup paths and port
+# registers see.
 
-# Trim points: every clock gate, and every buffer of the free-running tree
-# that drives flops alone, each with the flops below it. A buffer that also
-# drives other clock cells is left alone, since a delay there would reach
-# the points below it too.
+# Leaves: every net of the clk tree that drives flops, with its driver, the
+# flops, and whether the net drives flops alone. A delay on the driver of a
+# mixed net would reach the clock cells below it too, so its flops get a
+# leaf buffer of their own first.
 proc trim_points {} {
   set points {}
-  set front [list [list [[$::block findBTerm clk] getNet] ""]]
+  set front [list [[$::block findBTerm clk] getNet]]
   while {[llength $front]} {
     set next {}
-    foreach entry $front {
-      lassign $entry net gate
+    foreach net $front {
+      set flops {}
       set driver ""
+      set pure 1
       foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver [$iterm getInst]
-        }
-      }
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[string match ICG* $master]} {
-          dict set points $inst {}
-          lappend next [list [[$inst findITerm GCLK] getNet] $inst]
+        if {[$iterm isOutputSignal]} {
+          set driver $inst
+        } elseif {![$iterm isInputSignal]} {
+          continue
         } elseif {[string match *DF* $master]} {
-          set point [expr {$gate ne "" ? $gate : $driver}]
-          if {$point ne ""} {
-            dict lappend points $point $inst
+          lappend flops $inst
+        } else {
+          # The tree builder's dummy loads drive nothing and do not count.
+          set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+          if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            set pure 0
+            lappend next [$output getNet]
           }
-        } elseif {[$inst findITerm Y] ne "NULL" && [[$inst findITerm Y] getNet] ne "NULL"} {
-          lappend next [list [[$inst findITerm Y] getNet] $gate]
         }
+      }
+      if {[llength $flops] && $driver ne ""} {
+        dict set points $net [list $driver $pure $flops]
       }
     }
     set front $next
-  }
-  foreach point [dict keys $points] {
-    if {[string match ICG* [[$point getMaster] getName]]} continue
-    foreach iterm [[[$point findITerm Y] getNet] getITerms] {
-      if {[$iterm isInputSignal] && ![string match *DF* [[[$iterm getInst] getMaster] getName]]} {
-        dict unset points $point
-        break
-      }
-    }
   }
   return $points
 }
@@ -128,11 +128,33 @@ set delay_cells {
   HB1xp67_ASAP7_75t_L 35
   BUFx2_ASAP7_75t_L 22
 }
+# Leaf buffer for the flops of a mixed net, at their centre
+proc split_leaf {net flops name} {
+  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+  set leaf [odb::dbNet_create $::block "${name}_clk"]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $leaf
+  set x 0
+  set y 0
+  foreach flop $flops {
+    set iterm [$flop findITerm CLK]
+    $iterm disconnect
+    $iterm connect $leaf
+    lassign [$flop getLocation] flop_x flop_y
+    set x [expr {$x + $flop_x / [llength $flops]}]
+    set y [expr {$y + $flop_y / [llength $flops]}]
+  }
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 set points [trim_points]
 sta::worst_slack_cmd max
 set arrivals {}
-foreach {point flops} $points {
-  foreach flop $flops {
+foreach {net entry} $points {
+  foreach flop [lindex $entry 2] {
     lappend arrivals [clock_arrival [sta::find_pin [$flop getName]/CLK] ss]
   }
 }
@@ -144,9 +166,16 @@ puts [format "clock trim: flops from %.1f to %.1f ps at SS, target %.1f ps" [lin
 # arrivals measured after the first
 set trimmed 0
 for {set round 0} {$round < 2} {incr round} {
-  foreach {point flops} $points {
-    if {![llength $flops]} continue
+  foreach {net entry} $points {
+    lassign $entry point pure flops
     set short [expr {$trim_target - [mean_arrival $flops]}]
+    if {$short <= 11 || !$pure && $short < 22} continue
+    if {!$pure} {
+      set point [split_leaf $net $flops "clock_leaf_$trimmed"]
+      dict set points $net [list $point 1 $flops]
+      set short [expr {$short - 18}]
+      incr trimmed
+    }
     set pin [expr {[string match ICG* [[$point getMaster] getName]] ? "CLK" : "A"}]
     foreach {master delay} $delay_cells {
       while {$short > 11 && $delay <= $short + 8} {
@@ -159,7 +188,7 @@ for {set round 0} {$round < 2} {incr round} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
 }
-puts "clock trim: $trimmed delay cells"
+puts "clock trim: $trimmed delay cells and leaf buffers"
 
 proc pin_location {iterm} {
   set box [$iterm getBBox]
@@ -184,7 +213,7 @@ while {[llength $front]} {
   foreach net $front {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![string match BUFx*_ASAP7_75t_L [[$inst getMaster] getName]]} continue
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
       set output [$inst findITerm Y]
       set tap_net [$output getNet]
       if {$tap_net eq "NULL"} continue
@@ -234,21 +263,26 @@ proc launching_flops {sram} {
 }
 
 # The tap within 80 um of a point that arrives latest but no later than
-# wanted, so that the lead is never short
+# wanted, so that the lead is never short. Where every tap in reach is
+# later, the earliest one is taken and hold repair covers the rest.
 proc pick_tap {x y wanted} {
   set best ""
+  set earliest ""
   foreach tap $::taps {
     lassign $tap net driver arrival
     lassign [pin_location $driver] tap_x tap_y
-    if {abs($tap_x - $x) + abs($tap_y - $y) > 80 * $::dbu || $arrival > $wanted} continue
-    if {$best eq "" || $arrival > [lindex $best 1]} {
+    if {abs($tap_x - $x) + abs($tap_y - $y) > 80 * $::dbu} continue
+    if {$earliest eq "" || $arrival < [lindex $earliest 1]} {
+      set earliest [list $net $arrival]
+    }
+    if {$arrival <= $wanted && ($best eq "" || $arrival > [lindex $best 1])} {
       set best [list $net $arrival]
     }
   }
-  if {$best eq ""} {
-    error "no clk tree net within 80 um of ($x, $y) arrives by $wanted ps"
+  if {$earliest eq ""} {
+    error "no net of the clk tree within 80 um of ($x, $y)"
   }
-  return $best
+  return [expr {$best eq "" ? $earliest : $best}]
 }
 
 # First round: a buffer per SRAM in the channel beside its clock pin, fed

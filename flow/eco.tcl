@@ -84,6 +84,7 @@ puts "ECO: [dict size $touched] nets to reroute"
 global_route_clean $reports/eco_congestion.rpt -end_incremental
 
 # Detailed route of the changed nets
+check_route_memory
 detailed_route \
   -output_drc $reports/eco_violations.rpt \
   -verbose 1

@@ -44,6 +44,7 @@ if {[check_antennas -report_file $reports/grt_antennas.txt]} {
 }
 
 # Detailed route
+check_route_memory
 detailed_route \
   -output_drc $reports/drt_violations.rpt \
   -drc_report_iter_step 10 \

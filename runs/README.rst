@@ -80,11 +80,11 @@ record beside this file.
      - 
    * - ``cts-1``
      - flow dccd9e2 and back-half scripts of this session
-     - clock tree with repair (no routing)
+     - clock tree with repair, global route
      - -20.3 (SS)
      - -0.044
      - +10.7 SS, +7.2 FF
-     - not routed
+     - 0 (global route)
      - not routed
      - 206,208 placed
      - 

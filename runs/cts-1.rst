@@ -74,3 +74,26 @@ corner, which was not timed here).
 
 Not done in this run: the typical corner, the shift mode, and any timing with
 extracted parasitics.
+
+Global route
+------------
+
+``make route`` then ran global route on the tree's database (2 min 35 s,
+199,160 nets, signals on M2 to M7) with no overflow on any layer, from
+``build/rdoq/logs/route.log``::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1424020        600239           42.15%             0 /  0 /  0
+    M3             1857013        609210           32.81%             0 /  0 /  0
+    M4             1479971        357564           24.16%             0 /  0 /  0
+    M5             1408100         97228            6.90%             0 /  0 /  0
+    M6             1047245        193253           18.45%             0 /  0 /  0
+    M7             1056868          6837            0.65%             0 /  0 /  0
+    Total          8273217       1864331           22.53%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1400357 um
+
+Detailed route was not started. On a 110,000-cell trial placement it reached
+31 GB at four threads and 25.6 GB at two threads within its first iteration,
+so at about 206,000 cells it would need an estimated 55 to 65 GB, more than
+this machine's 48 GB. Timing after global route was still being repaired
+when the session ended and is not recorded.
