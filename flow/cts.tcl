@@ -44,9 +44,10 @@ clock_tree_synthesis \
 # Long clock wires
 # The tree builder hangs small, spread-out groups of flops straight on its
 # branch nets, with wires of 100 um and more, and their clock pins then see
-# up to 170 ps of slew at SS. A buffer every 60 um of clock wire brings every
-# clock pin under the 60 ps that signoff allows at TT.
-repair_clock_nets -max_wire_length 60
+# up to 170 ps of slew at SS. A buffer every 40 um of clock wire brings every
+# clock pin under the 60 ps that signoff allows at TT. At 60 um, 13 pins were
+# still up to 63 ps.
+repair_clock_nets -max_wire_length 40
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
