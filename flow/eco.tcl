@@ -1,4 +1,4 @@
-# Timing ECO on the routed database: repair on extracted parasitics, incremental route
+# Timing ECO on the routed database: repair on extracted parasitics, then routing again
 source flow/backend.tcl
 
 load_clocked_stage 7_route.odb
@@ -11,23 +11,18 @@ extract_corner_parasitics $build/8_eco_start.spef
 report_corner_slack $reports/eco_start_slack.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_start_electrical.txt
 
-# Cells and connections before the repair
+# Cells before the repair
 set cells_before {}
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
-set pins_before {}
-foreach net [$block getNets] {
-  dict set pins_before [$net getName] [llength [$net getITerms]]
-}
 
 # Repair
-global_route -start_incremental
 repair_design
 repair_both_corners
 
 # Only new and resized cells are legalised. Every other cell is locked, so
-# that routed neighbours stay where they are.
+# that the placement that was timed stays as it was.
 set changed {}
 set locked {}
 foreach inst [$block getInsts] {
@@ -46,44 +41,20 @@ foreach inst $locked {
 check_placement -verbose
 puts "ECO: [llength $changed] cells new or resized"
 
-# Wires of every net whose pins changed or moved are removed, so that the
-# incremental routes replace them.
-set touched {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched $net 1
-    }
-  }
-}
+# Routing again
+# Both incremental ways crashed the detailed router of this build: an
+# incremental global route left it without guides for the untouched nets,
+# and fresh guides over the old wires gave a million markers and a crash.
+# Every signal wire is removed, and the design is routed again from fresh
+# guides. That costs a full detailed route.
 foreach net [$block getNets] {
-  set name [$net getName]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]]} {
-    dict set touched $net 1
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] && [lrange [dict get $cells_before $name] 1 2] ne [$inst getLocation]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched $net 1
-      }
-    }
-  }
-}
-foreach net [dict keys $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "ECO: [dict size $touched] nets to reroute"
-global_route_clean $reports/eco_congestion.rpt -end_incremental
+global_route_clean $reports/eco_congestion.rpt
 
-# Detailed route of the changed nets
+# Detailed route
 check_route_memory
 detailed_route \
   -output_drc $reports/eco_violations.rpt \

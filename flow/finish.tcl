@@ -1,15 +1,16 @@
 # Fill, final checks, and the final database, DEF, netlist, GDS and scan chains
 source flow/kit.tcl
 
-read_kit_lefs
 read_db $build/8_eco.odb
 set block [ord::get_db_block]
 set reports $build/reports
 
 # Fill
-# Plain fillers only: decap cells placed after routing can break spacing to
-# the wires above them.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Plain fillers only, of both flavours since the filler goes by the Vt of
+# its neighbours. Decap cells placed after routing can break spacing to the
+# wires above them.
+set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+filler_placement $fillers
 global_connect
 
 # Final checks
@@ -27,7 +28,7 @@ if {[check_antennas -report_file $reports/final_antennas.txt]} {
 # Final views
 write_db $build/final.odb
 write_def $build/final.def
-write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L TAPCELL_ASAP7_75t_L} $build/final.v
+write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_L] $build/final.v
 report_design_area
 
 # GDS: the DEF with the kit's cells as instances, on the platform's layer map

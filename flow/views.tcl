@@ -13,7 +13,7 @@ if {$view eq "common"} {
   read_db $build/final.odb
   source $::env(PLATFORM_DIR)/setRC.tcl
   write_abstract_lef -bloat_occupied_layers $views/$top.lef
-  write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L TAPCELL_ASAP7_75t_L} $views/$top.v
+  write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL TAPCELL_ASAP7_75t_L} $views/$top.v
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $views/$top.spef
