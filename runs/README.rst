@@ -88,3 +88,23 @@ record beside this file.
      - not routed
      - 206,208 placed
      - 
+   * - ``cts-2``
+     - 1144764
+     - clock tree with 40 um clock wires
+     - -32.6 (SS)
+     - -0.126
+     - +19.1 SS, +6.3 FF
+     - not routed
+     - not routed
+     - 
+     - 
+   * - ``route-1``
+     - 69eae7c
+     - global route with repair; detailed route stopped by the memory check
+     - -3.1 (SS, global-route parasitics)
+     - -0.010
+     - +13.7 SS, +9.0 FF
+     - 0
+     - not routed
+     - 209,140 placed
+     - 
