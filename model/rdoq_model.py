@@ -153,6 +153,7 @@ def branch(mode, cb, cr, p, op, bank):
     cost = [[0, 0] for _ in range(4)]
     cand = [[0, 0] for _ in range(4)]
     rates = [[0, 0] for _ in range(4)]
+    dists = [[0, 0] for _ in range(4)]
     for state in range(4):
         quant = state >> 1
         for parity in (0, 1):
@@ -163,18 +164,21 @@ def branch(mode, cb, cr, p, op, bank):
                 r, lr = bank_rate(bank, op["lam"], state, pc, k)
                 total = min((errors[quant][j] >> shift) + lr, COST_MAX)
                 if best is None or total < best[0]:
-                    best = (total, j, r)
-            cost[state][parity], cand[state][parity], rates[state][parity] = best
+                    best = (total, j, r, errors[quant][j])
+            cost[state][parity], cand[state][parity], rates[state][parity], dists[state][parity] = best
 
     # normalisation
     least = min(min(row) for row in cost)
     norm = [[min(b - least, BRANCH_MAX) for b in row] for row in cost]
-    return {"c": c, "mags": mags, "cost": cost, "norm": norm, "cand": cand, "rate": rates}
+    return {"c": c, "mags": mags, "cost": cost, "norm": norm, "cand": cand, "rate": rates, "dist": dists}
 
 
-def acs(cost, rsum, br):
+def acs(cost, rsum, br, dsum=None):
+    """One trellis step. With dsum, the exact distortion sums move with the
+    rate sums and a fourth list is returned."""
     new_cost = []
     new_rate = []
+    new_dist = []
     survivor = []
     for nxt in range(4):
         (lo_state, lo_par), (up_state, up_par) = PREDECESSORS[nxt]
@@ -184,7 +188,11 @@ def acs(cost, rsum, br):
         state, parity = PREDECESSORS[nxt][pick]
         new_cost.append(min(lo_sum, up_sum))
         new_rate.append(rsum[state] + br["rate"][state][parity])
+        if dsum is not None:
+            new_dist.append(dsum[state] + br["dist"][state][parity])
         survivor.append((pick, br["cand"][state][parity]))
+    if dsum is not None:
+        return new_cost, new_rate, survivor, new_dist
     return new_cost, new_rate, survivor
 
 
@@ -195,6 +203,7 @@ def trellis(mode, tu):
     n = len(tu["cb"])
     cost = [0, UNREACHED, UNREACHED, UNREACHED]
     rsum = [0, 0, 0, 0]
+    dsum = [0, 0, 0, 0]
     survivors = [None] * n
     path_costs = [None] * n
 
@@ -202,7 +211,7 @@ def trellis(mode, tu):
         if min(cost) >= RENORM:
             cost = [x - RENORM for x in cost]
         br = branch(mode, tu["cb"][p], tu["cr"][p], p, op, bank)
-        cost, rsum, survivors[p] = acs(cost, rsum, br)
+        cost, rsum, survivors[p], dsum = acs(cost, rsum, br, dsum)
         # The specification bounds every path cost below 2^24, so the
         # hardware's saturation never acts. Stop if that bound fails.
         if max(cost) > COST_MAX:
@@ -215,6 +224,7 @@ def trellis(mode, tu):
         "op": op,
         "final_state": final_state,
         "rate": rsum[final_state],
+        "trellis_dist": dsum[final_state],
         "path_costs": path_costs,
         "survivors": survivors,
         "states": states,
@@ -265,6 +275,10 @@ def process_tu(tu):
     for mode in MODES:
         trace = trellis(mode, tu)
         dist, cb_rec, cr_rec = measure(mode, tu, trace["op"], trace["states"], trace["levels"])
+        # The hardware takes D from the trellis and never measures the path
+        # again, so the two must agree exactly.
+        if dist != trace["trellis_dist"]:
+            raise ArithmeticError(f"mode {mode}: trellis distortion {trace['trellis_dist']} differs from measured {dist}")
         trace["dist"] = dist
         trace["cb_rec"] = cb_rec
         trace["cr_rec"] = cr_rec
