@@ -158,22 +158,26 @@ proc extract_corner_parasitics {spef} {
 
 # Setup, then hold, at both corners. Hold repair may also use the kit's
 # delay cells (HB*), which the platform bars elsewhere. One of them stands in
-# for several buffers on the scan paths.
+# for several buffers on the scan paths. The hold margin is 4 ps over the
+# 8 ps uncertainty: with 10 ps, the repair of run cts-2 added about 10,000
+# delay cells, nearly all on scan-in pins within a few ps of their limit.
 proc repair_both_corners {} {
   repair_timing -setup -setup_margin 0 -repair_tns 100
   set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_L]
   unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin 10
+  repair_timing -hold -hold_margin 4
   set_dont_use $delay_cells
 }
 
-# The detailed router of this kit needs about 0.3 GB per 1,000 instances
-# (31 GB measured at 110,000). The stage stops ahead of it when the machine
-# has less memory free than that, since running out would also stop every
-# other job on the machine.
+# Memory of the detailed router, from two placements of this floorplan and
+# grid at 4 threads: 23.3 GB at 67,000 instances (the whole route) and 31 GB
+# at 110,000 (at 90% of the first iteration, the last reading taken). The
+# line through them gives 23.3 GB plus 0.18 GB per 1,000 instances above
+# 67,000. The stage stops ahead of the router when the machine has less free,
+# since running out would also stop every other job on the machine.
 proc check_route_memory {} {
   set instances [llength [[ord::get_db_block] getInsts]]
-  set needed [expr {0.3 * $instances / 1000.0}]
+  set needed [expr {23.3 + 0.18 * ($instances - 67000) / 1000.0}]
   set channel [open /proc/meminfo]
   set text [read $channel]
   close $channel

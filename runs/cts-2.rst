@@ -13,9 +13,15 @@ builder drives straight from a BUFx12::
     OVER 61.0 u_backtrace.g_recon[0].u_recon.cr_held[55]  loads=14  hpwl=62.86
 
 With a buffer every 40 um the same reading gives 42.9 ps. The longer tree
-raises the insertion delay by about 65 ps and costs 12 ps of setup, while
-the narrower spread at FF removes almost all the hold buffers, which had gone
-to scan paths between flops on different leaves.
+raises the insertion delay by about 65 ps and costs 12 ps of setup. The
+repair's own summary line reports 148 hold buffers. That line is wrong:
+a count of the masters in ``6_cts.odb`` against ``5_place.odb`` shows 10,280
+delay cells (9,244 HB4, 446 HB3, 329 HB2, 261 HB1) added by the hold repair,
+nearly all on scan-in pins (9,488 hold endpoints before repair, worst
+-91.5 ps with the 10 ps margin, at ``u_out.g_record[0].held[119]/SI``).
+The database holds 210,380 instances. Some of the 10,280 may come from
+the trim (2,659 delay cells and leaf buffers); the split between the two was
+not counted.
 
 .. list-table::
    :header-rows: 1
@@ -41,9 +47,9 @@ to scan paths between flops on different leaves.
    * - trim cells and leaf buffers
      - 1,979
      - 2,659
-   * - hold buffers
+   * - hold buffers (repair summary line)
      - 7,250
-     - 148
+     - 148 (the database holds 10,280 delay cells)
    * - setup WNS / TNS at SS (ps)
      - -20.3 / -44.3
      - -32.6 / -126.4
