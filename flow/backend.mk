@@ -2,7 +2,7 @@
 
 # The thread count is pinned, so that repair and routing give the same
 # result on any machine.
-BACKEND_OPENROAD = openroad -no_init -no_splash -exit -threads 4
+BACKEND_OPENROAD = openroad -no_init -no_splash -exit -threads 8
 BACKEND_TCL = flow/backend.tcl flow/kit.tcl flow/config.mk constraints/func.sdc
 
 .PHONY: cts route eco finish views signoff FORCE
