@@ -35,10 +35,19 @@ setattr -unset init
 hierarchy -check -top $top
 
 # Generic synthesis
-# Adders go through the Kogge-Stone carry map and no full-adder cells, because
-# the kit's FAx1 and HAxp5 chains are too slow for 909 ps at SS.
+# No adder uses the kit's FAx1 and HAxp5 chains, which are too slow for 909 ps
+# at SS. Yosys's Brent-Kung carry tree serves most units. With it everywhere,
+# placement missed by up to 176 ps (TNS -97 ns), and the units listed here,
+# whose paths failed, take the Kogge-Stone tree instead. Against Kogge-Stone
+# throughout, that saves about 2,300 cells, and placed WNS stays within a few
+# picoseconds of it.
 synth -top $top -booth -run :fine
-synth -top $top -noabc -run fine: -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+set kogge_stone_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+foreach unit {rdoq_branch rdoq_acs rdoq_dequant rdoq_decide rdoq_backtrace rdoq_rate_table rdoq_seq} {
+  select -assert-any $unit\$*
+  techmap -map +/techmap.v -map $kogge_stone_map $unit\$*
+}
+synth -top $top -noabc -run fine:
 opt -purge
 
 # Flops
@@ -70,7 +79,6 @@ abc -D $::env(SYNTH_DELAY_TARGET) -constr $constraints {*}$lib_args {*}$dont_use
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
-insbuf -buf BUFx2_ASAP7_75t_L A Y
 
 # Cells per unit, while the hierarchy is still there
 set stat_args {}
@@ -124,6 +132,7 @@ close $channel
 # Flat netlist
 flatten
 opt_clean -purge
+insbuf -buf BUFx2_ASAP7_75t_L A Y
 check -assert -mapped
 tee -q -o $build/reports/synth_flat.txt stat {*}$stat_args
 write_verilog -noattr -noexpr -nohex -nodec $build/synth.v
