@@ -42,7 +42,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=mixed", "+test=backpressure +seed=1", "+test=backpressure +seed=2",
-                 "+test=operands", "+test=saturation", "+test=proto", "+test=ring", "+test=reset_clk", "+test=reset_ring"]
+                 "+test=operands", "+test=saturation", "+test=small", "+test=proto", "+test=ring", "+test=reset_clk", "+test=reset_ring"]
   },
   "spec": "doc/spec.rst",
   "model": "model/rdoq_model.py",

@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the statement of work before the RTL was
 written, by readers who took no part in it and worked concrete cases through
-it. A second reading later added rows D1 to D5. Each row gives the failing
+it. A second reading later added rows D1 to D5, and the change that takes each
+mode's distortion from the trellis was read the same way (rows A1 to A3). Each row gives the failing
 case, its severity, what the specification now says, and the test or run that
 covers it. Bench runs are named by their plusargs (``test=workload`` and so
 on) in ``design.json``. A row whose test does not exist yet says so.
@@ -168,3 +169,34 @@ on) in ``design.json``. A row whose test does not exist yet says so.
      - The stall is formed from port events only, so the pipeline stops for
        exactly the cycles that the testbench counts as stalled.
      - ``test=backpressure`` (fixed latency in unstalled cycles).
+   * - A1
+     - The change that takes D from the trellis and drops the measure pass
+       removes at most about 40,700 cells and adds about 5,900, so a design
+       of about 153,000 synthesized cells still needs more memory in
+       detailed routing than this machine has (0.3 GB per 1,000 instances).
+     - serious
+     - Not closed by this change alone. The synthesized count and the
+       routing memory are measured again on the changed RTL, and the memory
+       check of the route stage uses the two measured stand-in points.
+     - Runs ``synth-3`` and ``route-2`` (see ``runs/``).
+   * - A2
+     - Moving D with the same select as the path cost nearly doubles the
+       load on the ACS's first-position clear and select nets, on a path
+       that already missed by 3.4 ps at placement.
+     - serious
+     - S and D are updated one cycle after the compare, from the registered
+       pick and the registered E and R of each transition, so they load no
+       net of the loop.
+     - Placed timing of the ACS loop in ``runs/``; bench bit-exact.
+   * - A3
+     - With one held operand set for the reconstruction units, back-to-back
+       4x4 TUs could change the operands while the previous TU's last
+       positions were still in the units.
+     - minor
+     - The operands load only at the decision, ``DECIDE_DEPTH`` cycles
+       after ``bt_start``, and ``bt_start`` comes at least
+       ``N/2 + BT_BUSY0`` cycles after the previous one, so the units are
+       empty by then. An assertion in ``rdoq_backtrace`` fires if a
+       decision lands while a position is in the units.
+     - ``test=small`` (24 4x4 TUs back to back, winning mode and CSign
+       changing on every TU); the assertion build of the bench.

@@ -208,7 +208,10 @@ same scan order as its input. Beat k carries positions 4k to 4k+3. Position
    * - 47:32
      - reconstructed Cr coefficient, signed
 
-``out_last`` is high on the last beat of each TU. ``out_tu_*`` belong to the
+The backtrace rebuilds two positions a cycle, so within a TU a new beat is
+ready every second unstalled cycle. Beats that waited in the east skid buffer
+can still leave in consecutive cycles. ``out_last`` is high on the last
+beat of each TU. ``out_tu_*`` belong to the
 TU of the beat on ``out_data`` and are constant over all of that TU's beats.
 The receiver may hold ``out_ready`` low at any time. ``out_valid``,
 ``out_last``, ``out_data`` and ``out_tu_*`` stay unchanged while a beat waits.
@@ -232,11 +235,11 @@ before:
    * - N
      - L(N), cycles
    * - general
-     - 3N/2 + L0
+     - N + L0
    * - 16, 32, 64, 128, 256, 512
-     - 88, 112, 160, 256, 448, 832
+     - 80, 96, 128, 192, 320, 576
    * - 1024 (32x32)
-     - 1,600 (limit 2,150)
+     - 1,088 (limit 2,150)
 
 L0 is 64. It is the sum of the sequencer's start-up (5 cycles), the lane
 depth (22) and the backtrace's offset to its first beat (37). Back to

@@ -4,9 +4,9 @@ Rapakivi-RDOQ specification
 Rapakivi-RDOQ (``rdoq``) is the joint Cb-Cr trellis quantizer of a VVC
 encoder. For each chroma TU it runs the four-state dependent-quantization
 trellis once for each of the three joint chroma modes, rebuilds the best path
-of each mode as a decoder would, measures its true squared error, and sends
-east the levels and reconstruction of the mode with the lowest cost
-D + lambda*R. It is one flat ASAP7 macro at 1.1 GHz with nine SRAM macros.
+of the mode with the lowest cost D + lambda*R as a decoder would, and sends
+east its levels and reconstruction. D is the exact squared error of each
+mode's best path, summed in the trellis itself. It is one flat ASAP7 macro at 1.1 GHz with nine SRAM macros.
 The ports, the stream formats and the ring protocol are in ``interface.rst``.
 The reference model, ``model/rdoq_model.py``, implements every rule below and
 is the judge of bit-exactness.
@@ -205,17 +205,22 @@ state has a reachable predecessor. At each position:
 1. If all four P are at least 2^23, 2^23 is taken from each (renormalisation).
 2. For each next state, the lower predecessor wins if
    P[lower] + Bn(lower) <= P[upper] + Bn(upper). The new P is the winner's
-   sum, and the new S is the winner's S plus R of the transition's candidate.
+   sum, the new S is the winner's S plus R of the transition's candidate,
+   and the new D is the winner's D plus E of that candidate.
 3. The survivor of the next state records the winner (0 lower, 1 upper) and
    the transition's candidate index.
 
 Because every normalised branch is below 2^21, the path costs of reachable
 states differ by less than 2^22 and never exceed 2^23 + 3*2^21, so 24 bits
 hold them and no path cost saturates. The rate sums stay below
-1919*1024 < 2^21.
+1919*1024 < 2^21. The distortion sums D start at 0 like S and stay below
+1024 * 2^33 = 2^43.
 
 After position 0, the final state f is the state with the least P (ties to the
-lower state), and the mode's rate is S[f].
+lower state), and the mode's rate is S[f] and its distortion D[f]. D[f] is
+exactly the sum of E over the levels of the path that the backtrace follows
+from f, because each survivor moves its own E along with its cost. The model
+computes both and stops on a difference.
 
 In ``rdoq_acs`` the comparison of step 2 runs beside the two adds. The lower
 predecessor wins when P[lower] - P[upper] + (Bn(lower) - Bn(upper)) is not
@@ -226,7 +231,10 @@ tree of two-bit magnitude compares, as in "Floating-Point Comparator with ReLU
 Operator for Machine Learning Enhancement", Section 2.0.2 (equations 2.1 and
 2.2 at the leaves, 2.3 and 2.4 at the nodes). Because the tree compares the
 two carry-save rows as unsigned numbers, no sign bit is flipped. The winner's
-sum is selected after the compare.
+sum is selected after the compare. S and D do not feed the compare, so we
+update them one cycle later, from the registered pick and the registered E
+and R of each transition. That keeps their 21- and 43-bit selects off the
+loop's critical path.
 
 Backtrace
 ~~~~~~~~~
@@ -242,7 +250,7 @@ Decision
 ~~~~~~~~
 
 For each mode, D is the exact sum of E over the path's levels (at most 43
-bits) and R its rate. The mode's cost is
+bits), taken from the trellis, and R its rate. The mode's cost is
 
   J = (D >> cs) + ((lambda*R + 16) >> 5)
 
@@ -293,9 +301,9 @@ Every unit is one module in its own file under ``rtl/``.
    * - ``rdoq_surv_bank``
      - one 256x64 survivor bank
    * - ``rdoq_backtrace``
-     - path following, measure pass and output pass
+     - mode decision start, path following of the winner and output pass
    * - ``rdoq_recon``
-     - one reconstruction unit: level, Cb', Cr' and squared error
+     - one reconstruction unit: level, Cb' and Cr'
    * - ``rdoq_decide``
      - mode decision
    * - ``rdoq_out``
@@ -313,16 +321,18 @@ Schedule, latency and throughput
 --------------------------------
 
 For a TU of N coefficients the trellis takes N cycles of input, one pair a
-cycle, plus the lane's pipeline depth. The measure pass takes N/2 cycles and
-the output pass N/4. The sequencer accepts a TU's last data beat only in a
+cycle, plus the lane's pipeline depth. The mode decision follows at once, and
+the output pass replays the winner at two positions a cycle, N/2 cycles, so a
+beat leaves at most every second cycle. The sequencer accepts a TU's last data beat only in a
 cycle after which the trellis, the TU's lambda*R bank, a survivor bank and
 the backtrace will each be ready exactly when the TU reaches them. It keeps a
 down-counter for each of these in unstalled cycles, so ``in_ready`` for the
 last beat is computed a cycle ahead from flops. From the last beat on, every
 step of the TU happens at a fixed offset, which makes the latency a constant
-L(N) = 3N/2 + L0 with L0 = 64 (5 cycles of sequencer start-up, the lane
-depth of 22 and the backtrace's 37 cycles from its start to its first beat
-beyond the N/2 of the measure pass). For 32x32 that is 1,600 cycles.
+L(N) = N + L0 with L0 = 64 (5 cycles of sequencer start-up, the lane depth
+of 22 and the backtrace's 37 cycles from its start to its first beat: 22 for
+the decision, 10 in the reconstruction units and 5 for the survivor read, the
+beat assembly and the east skid). For 32x32 that is 1,088 cycles.
 
 The last beat's crossing starts the schedule in the first unstalled cycle
 after it. The lanes' operand sets are loaded in the third cycle and the first
@@ -428,22 +438,30 @@ Lane results: a survivor write port (``surv_we``, ``surv_bank``,
 ``surv_addr[7:0]``, ``surv_wdata[63:0]``; word w holds positions 4w to 4w+3,
 position 4w+j and next state s' in bits 16j+4s'+3 to 16j+4s', as
 {0, candidate index[1:0], predecessor bit}), and ``done`` with
-``done_state[1:0]`` and ``done_rate[20:0]``, ``LANE_DEPTH`` cycles after the
-TU's last pair was broadcast. The lane holds ``done_state`` and ``done_rate``
-until its next ``done``.
+``done_state[1:0]``, ``done_rate[20:0]`` and ``done_dist[42:0]``,
+``LANE_DEPTH`` cycles after the TU's last pair was broadcast. The lane holds
+them until its next ``done``. The lane of mode 1 also hands the lanes of
+modes 2 and 3, which run in step with it, its level-zero error (Cb^2 + Cr^2,
+the same in every mode) and that error's cost term (``zero_error``,
+``zero_partial``), and the pair itself just before the branch stages
+(``pair_out``), so they carry neither through their own stages.
 
 Reconstruction unit: from ``in_valid``, ``in_cb``, ``in_cr``,
-``in_state[1:0]``, ``in_cand[1:0]`` and ``in_op`` (a ``mode_op_t``) it gives,
-``RECON_DEPTH`` cycles later, ``out_valid``, ``out_level[15:0]``,
-``out_cb[15:0]``, ``out_cr[15:0]`` and ``out_err[32:0]``.
+``in_state[1:0]`` and ``in_cand[1:0]`` it gives, ``RECON_DEPTH`` cycles later,
+``out_valid``, ``out_level[15:0]``, ``out_cb[15:0]`` and ``out_cr[15:0]``. The
+winner's operands (a ``mode_op_t``) are held by the backtrace for the whole
+TU and reach every stage of both units directly. They are loaded at the
+decision, which comes only after the previous TU's last position has left
+the units, and an assertion in ``rdoq_backtrace`` checks that.
 
 Backtrace: ``bt_start`` with ``bt_desc`` (size, coefficient buffer, survivor
 bank parity and the three modes' operands) in an unstalled cycle at or after
-the lanes' ``done``. It reads its coefficient buffer and the three survivor
-banks of that parity through read ports with one cycle of latency, presents
-its first output beat at the east port ``N/2 + BT_FIRST_BEAT`` cycles after
-``bt_start``, and can take the next ``bt_start`` ``N/2 + N/4 + BT_BUSY0``
-cycles after this one.
+the lanes' ``done``, with their ``done_state``, ``done_rate`` and
+``done_dist``. The decision is ready ``DECIDE_DEPTH`` cycles later. The
+backtrace then reads its coefficient buffer and the winner's survivor bank of
+that parity through read ports with one cycle of latency, presents its first
+output beat at the east port ``BT_FIRST_BEAT`` cycles after ``bt_start``, and
+can take the next ``bt_start`` ``N/2 + BT_BUSY0`` cycles after this one.
 
 SRAM wrappers: read data is valid from the cycle after an enabled read until
 the next enabled read. Enables are ``req & ~stall & ~scan_en``.

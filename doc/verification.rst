@@ -11,8 +11,7 @@ backpressure, resets and ring timing from a seed.
 Runs
 ----
 
-``design.json`` lists ten runs of the bench. Together they simulate in about
-13 s.
+``design.json`` lists eleven runs of the bench.
 
 .. list-table::
    :header-rows: 1
@@ -33,13 +32,18 @@ Runs
    * - ``+test=saturation``
      - saturated branch costs, full-scale coefficients and candidates at
        the 32,767 clip
+   * - ``+test=small``
+     - 24 4x4 TUs back to back, each with another winning mode and the other
+       CSign than the one before, so that the backtrace's held operands
+       change at the shortest TU spacing
    * - ``+test=proto``
      - misplaced header and data beats, then ``rst_n``
    * - ``+test=ring``
      - four rate tables, each committed while the previous one is in use
    * - ``+test=reset_clk``
      - ``rst_n`` in mid-traffic, in an input gap, under backpressure,
-       when idle and in each cycle of a commit transfer
+       while a mode decision runs, when idle and in each cycle of a commit
+       transfer
    * - ``+test=reset_ring``
      - ``ring_rst_n`` and both resets during table loads and commits
 
@@ -125,11 +129,11 @@ Mutants
 -------
 
 A mutant that survives the bench gets a better test, and the RTL is never
-changed to remove one. The survivors below cannot be seen at the ports. The
-first four change only power and the fifth cannot change anything. The sixth
-was a survivor until ``interface.rst`` stated that ``out_last`` is low in
-reset and the bench checked it. It is kept in the table until a mutant run
-shows it caught.
+changed to remove one. The survivors below cannot be seen at the ports, as
+far as the RTL was read; no proof was run. The sign-off command sets such
+mutants aside only when its own proof finishes, which it does not on this
+design, so the control draw of run ``bench-3`` catches 13 of 20 against a
+bar of 14 and stands in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -150,16 +154,27 @@ shows it caught.
      - The sequencer reads each word of its buffer four times, once per
        pair, at the same address, and no write reaches that buffer
        while it is read.
+   * - ``rdoq_joint`` in lane 1: stage 3 gate open in every unstalled cycle
+     - The stage loads in cycles without a pair, but the candidate stage
+       after it loads only with a valid pair, so nothing it loads in
+       between is read.
+   * - ``rdoq_decide``: lost reset of the start flag
+     - The flag is loaded from the step counter, which the reset clears
+       at its first edge, so the flag is low again at the second edge, and
+       the phase register that it feeds is reset throughout. Every reset
+       lasts at least 4 cycles.
    * - ``rdoq_seq``: rate lookup line gate open in every unstalled cycle
      - The line shifts in idle cycles, but its valid bits stay low, and
        every user of its class, bank and last bit qualifies them with
        ``lookup_valid``.
-   * - ``rdoq_branch``: rate bit 9 of the level class 0 entry stuck at 0
+   * - ``rdoq_branch``: a rate bit of the level class 0 entry stuck at 0
        in the Q0 index 2 lookup of state 0
      - Q0 index 2 is min((z >> 1) + 1, 32767), at least 1, so level class 0
        is never selected there.
-   * - ``rdoq_out``: lost reset of ``out_last``
+   * - ``rdoq_out``: lost reset of ``out_last``, and the same reset lost
+       in the logic of the head's record tag
      - The head register then loads during reset, which changes
        ``out_last``, ``out_data`` and ``out_tu_*`` only while
-       ``out_valid`` is low. The bench now checks ``out_last`` low while
-       ``rst_n`` is low.
+       ``out_valid`` is low. The bench checks ``out_last`` low while
+       ``rst_n`` is low, which catches the first. The tag is loaded again
+       with the first beat after the reset.

@@ -335,6 +335,27 @@ def case_backpressure():
     return stream([natural_tu(rng, w, h, relation=relations[i % 4]) for i, (w, h) in enumerate(shapes)])
 
 
+def case_small():
+    # 4x4 TUs back to back, each with another winning mode and the other
+    # CSign than the TU before it, so that the reconstruction operands
+    # change on every TU at the shortest spacing
+    rng = random.Random(1009)
+    table = make_tables(1)[0]
+    relations = ("cb", "same", "cr")
+    tus = []
+    last_mode = None
+    csign = 1
+    while len(tus) < 24:
+        tu = natural_tu(rng, 2, 2, relation=rng.choice(relations), csign=csign)
+        mode = model.process_tu(dict(tu, table=table))["mode"]
+        if mode == last_mode:
+            continue
+        tus.append(tu)
+        last_mode = mode
+        csign = -csign
+    return stream(tus)
+
+
 CASES = {
     "workload": (case_workload, 1),
     "mixed": (case_mixed, 1),
@@ -344,6 +365,7 @@ CASES = {
     "proto": (case_proto, 1),
     "saturation": (case_saturation, 1),
     "backpressure": (case_backpressure, 1),
+    "small": (case_small, 1),
 }
 
 

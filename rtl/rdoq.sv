@@ -96,6 +96,10 @@ module rdoq
   logic [2:0]             lane_done;
   logic [2:0][1:0]        done_state;
   logic [2:0][20:0]       done_rate;
+  logic [2:0][42:0]       done_dist;
+  logic [2:0][24:0]       zero_partial;
+  logic [2:0][32:0]       zero_error;
+  logic [2:0][1:0][15:0]  lane_pair;
 
   logic                   bt_start;
   bt_desc_t               bt_desc;
@@ -265,35 +269,44 @@ module rdoq
     .rate_row     (rate_row)
   );
 
-  // Trellis lanes, one per mode, each with its pair of survivor banks
+  // Trellis lanes, one per mode, each with its pair of survivor banks. The
+  // lanes of modes 2 and 3 take the error of level zero, and the pair at the
+  // branch stages, from the lane of mode 1.
   for (genvar m = 0; m < NUM_LANES; m++) begin : g_lane
     rdoq_lane #(
       .MODE (m + 1)
     ) u_lane (
-      .clk        (clk),
-      .rst        (rst),
-      .stall      (stall_lane[m]),
-      .scan_en    (scan_en),
-      .bc_valid   (bc_valid),
-      .bc_first   (bc_first),
-      .bc_last    (bc_last),
-      .bc_pos     (bc_pos),
-      .bc_pclass  (bc_pclass),
-      .bc_cb      (bc_cb),
-      .bc_cr      (bc_cr),
-      .bc_set     (bc_set),
-      .op_load    (op_load),
-      .op_set     (op_set),
-      .op_bank    (op_bank),
-      .op_mode    (op_mode),
-      .rate_row   (rate_row),
-      .surv_we    (surv_we[m]),
-      .surv_bank  (surv_wr_bank[m]),
-      .surv_addr  (surv_wr_addr[m]),
-      .surv_wdata (surv_wdata[m]),
-      .done       (lane_done[m]),
-      .done_state (done_state[m]),
-      .done_rate  (done_rate[m])
+      .clk             (clk),
+      .rst             (rst),
+      .stall           (stall_lane[m]),
+      .scan_en         (scan_en),
+      .bc_valid        (bc_valid),
+      .bc_first        (bc_first),
+      .bc_last         (bc_last),
+      .bc_pos          (bc_pos),
+      .bc_pclass       (bc_pclass),
+      .bc_cb           (bc_cb),
+      .bc_cr           (bc_cr),
+      .bc_set          (bc_set),
+      .op_load         (op_load),
+      .op_set          (op_set),
+      .op_bank         (op_bank),
+      .op_mode         (op_mode),
+      .rate_row        (rate_row),
+      .zero_partial_in (zero_partial[0]),
+      .zero_error_in   (zero_error[0]),
+      .pair_in         (lane_pair[0]),
+      .zero_partial    (zero_partial[m]),
+      .zero_error      (zero_error[m]),
+      .pair_out        (lane_pair[m]),
+      .surv_we         (surv_we[m]),
+      .surv_bank       (surv_wr_bank[m]),
+      .surv_addr       (surv_wr_addr[m]),
+      .surv_wdata      (surv_wdata[m]),
+      .done            (lane_done[m]),
+      .done_state      (done_state[m]),
+      .done_rate       (done_rate[m]),
+      .done_dist       (done_dist[m])
     );
 
     for (genvar k = 0; k < 2; k++) begin : g_surv
@@ -327,6 +340,7 @@ module rdoq
     .bt_desc    (bt_desc),
     .done_state (done_state),
     .done_rate  (done_rate),
+    .done_dist  (done_dist),
     .coef_re    (coef_re),
     .coef_addr  (coef_addr),
     .coef_rdata (coef_rdata),

@@ -1,9 +1,10 @@
-// Add-compare-select of the four trellis states, one position a cycle, with
-// the rate sum of each survivor path moved by the same select. The lower
-// predecessor a wins over b when P[a] - P[b] <= Bn[b] - Bn[a]. We pass P[a],
-// ~P[b] and Bn[a] - Bn[b] through one carry-save row, so the decision is the
-// sign of one sum, which a tree of two-bit magnitude compares finds beside the
-// two path sums.
+// Add-compare-select of the four trellis states, one position a cycle. The
+// lower predecessor a wins over b when P[a] - P[b] <= Bn[b] - Bn[a]. We pass
+// P[a], ~P[b] and Bn[a] - Bn[b] through one carry-save row, so the decision is
+// the sign of one sum, which a tree of two-bit magnitude compares finds beside
+// the two path sums. The rate sum and the exact distortion sum of each
+// survivor path follow a cycle later from the registered picks, so they add
+// no load to the compare.
 module rdoq_acs (
   input  logic                  clk,
   input  logic                  rst,
@@ -11,12 +12,17 @@ module rdoq_acs (
   input  logic                  scan_en,
   input  logic                  in_valid,
   input  logic                  in_first,
+  input  logic                  sum_valid,
+  input  logic                  sum_first,
   input  logic [3:0][1:0][20:0] in_branch,
   input  logic [3:0][21:0]      in_diff,
   input  logic [3:0][1:0][10:0] in_rate,
   input  logic [3:0][1:0][1:0]  in_cand,
+  input  logic [4:0][32:0]      in_error,
+  input  logic [1:0]            result_state,
   output logic [3:0][23:0]      cost,
-  output logic [3:0][20:0]      rate_sum,
+  output logic [20:0]           result_rate,
+  output logic [42:0]           result_dist,
   output logic [3:0]            pick,
   output logic [3:0][1:0]       cand
 );
@@ -29,7 +35,6 @@ module rdoq_acs (
   // Clearing bit 23 of all four costs leaves their differences unchanged.
   logic              all_high;
   logic [3:0][23:0]  cost_in;
-  logic [3:0][20:0]  rate_in;
 
   assign all_high = cost[0][23] & cost[1][23] & cost[2][23] & cost[3][23];
 
@@ -37,11 +42,9 @@ module rdoq_acs (
     localparam logic [23:0] START = (state == 0) ? 24'd0 : 24'd1 << 22;
 
     assign cost_in[state] = in_first ? START : {cost[state][23] & ~all_high, cost[state][22:0]};
-    assign rate_in[state] = in_first ? 21'd0 : rate_sum[state];
   end
 
   logic [3:0][23:0] next_cost;
-  logic [3:0][20:0] next_rate;
   logic [3:0]       lower_wins;
   logic [3:0][1:0]  next_cand;
 
@@ -119,26 +122,95 @@ module rdoq_acs (
     assign sum_lower = cost_in[LOWER] + 24'(in_branch[LOWER][LOWER_PARITY]);
     assign sum_upper = cost_in[UPPER] + 24'(in_branch[UPPER][UPPER_PARITY]);
     assign next_cost[next] = lower_wins[next] ? sum_lower : sum_upper;
-    assign next_rate[next] = lower_wins[next] ? rate_in[LOWER] + 21'(in_rate[LOWER][LOWER_PARITY]) : rate_in[UPPER] + 21'(in_rate[UPPER][UPPER_PARITY]);
     assign next_cand[next] = lower_wins[next] ? in_cand[LOWER][LOWER_PARITY] : in_cand[UPPER][UPPER_PARITY];
   end
 
-  // Costs and rate sums are held inverted, so that the loop and the lane
-  // read them from QN without an inverter.
-  logic             clk_acs;
-  logic [3:0][23:0] cost_n;
-  logic [3:0][20:0] rate_sum_n;
+  // Costs are held inverted, so that the loop reads them from QN without an
+  // inverter.
+  logic                  clk_acs;
+  logic [3:0][23:0]      cost_n;
+  logic [3:0][1:0][10:0] rate_q;
+  logic [4:0][32:0]      error_q;
 
   rdoq_clkgate u_gate (.clk(clk), .en((~stall & in_valid) | rst), .scan_en(scan_en), .gclk(clk_acs));
 
   always_ff @(posedge clk_acs) begin
     cost_n <= ~next_cost;
-    rate_sum_n <= ~next_rate;
     pick <= ~lower_wins;
     cand <= next_cand;
+    rate_q <= in_rate;
+    error_q <= in_error;
   end
 
   assign cost = ~cost_n;
+
+  // Rate and distortion sums, one cycle behind the picks. Each is kept as a
+  // sum and a carry word, so the loop is a select and one row of full adders,
+  // and the pair of the lane's final state is added once per TU.
+
+  // Error of a transition's candidate. Index 0 is level zero in slot 4, and
+  // index 1 or 2 of quantizer q is slot 2q or 2q + 1.
+  function automatic logic [32:0] transition_error(input logic [1:0] index, input logic [32:0] zero,
+                                                   input logic [32:0] first, input logic [32:0] second);
+    case (index)
+      2'd1: return first;
+      2'd2: return second;
+      default: return zero;
+    endcase
+  endfunction
+
+  logic [3:0][1:0][20:0] rate_sum;
+  logic [3:0][1:0][42:0] dist_sum;
+  logic [3:0][1:0][20:0] next_rate;
+  logic [3:0][1:0][42:0] next_dist;
+
+  for (genvar next = 0; next < 4; next++) begin : g_sum
+    localparam int LOWER = 2 * (next & 1);
+    localparam int UPPER = LOWER + 1;
+    localparam int LOWER_PARITY = next >> 1;
+    localparam int UPPER_PARITY = 1 - LOWER_PARITY;
+
+    logic [1:0][20:0] rate_from;
+    logic [1:0][42:0] dist_from;
+    logic [20:0]      rate_step;
+    logic [42:0]      error_step;
+
+    assign rate_from = sum_first ? '0 : (pick[next] ? rate_sum[UPPER] : rate_sum[LOWER]);
+    assign dist_from = sum_first ? '0 : (pick[next] ? dist_sum[UPPER] : dist_sum[LOWER]);
+    assign rate_step = 21'(pick[next] ? rate_q[UPPER][UPPER_PARITY] : rate_q[LOWER][LOWER_PARITY]);
+
+    // Both predecessors use quantizer next & 1, so the slots do not depend
+    // on the pick.
+    assign error_step = 43'(transition_error(cand[next], error_q[4], error_q[2 * (next & 1)], error_q[2 * (next & 1) + 1]));
+
+    assign next_rate[next][0] = rate_from[0] ^ rate_from[1] ^ rate_step;
+    assign next_rate[next][1] = ((rate_from[0] & rate_from[1]) | (rate_from[0] & rate_step) | (rate_from[1] & rate_step)) << 1;
+    assign next_dist[next][0] = dist_from[0] ^ dist_from[1] ^ error_step;
+    assign next_dist[next][1] = ((dist_from[0] & dist_from[1]) | (dist_from[0] & error_step) | (dist_from[1] & error_step)) << 1;
+  end
+
+  // The sums are held inverted, so that their loop reads them from QN.
+  logic                  clk_sum;
+  logic [3:0][1:0][20:0] rate_sum_n;
+  logic [3:0][1:0][42:0] dist_sum_n;
+
+  rdoq_clkgate u_gate_sum (.clk(clk), .en((~stall & sum_valid) | rst), .scan_en(scan_en), .gclk(clk_sum));
+
+  always_ff @(posedge clk_sum) begin
+    rate_sum_n <= ~next_rate;
+    dist_sum_n <= ~next_dist;
+  end
+
   assign rate_sum = ~rate_sum_n;
+  assign dist_sum = ~dist_sum_n;
+
+  // sums of the final state
+  logic [1:0][20:0] final_rate;
+  logic [1:0][42:0] final_dist;
+
+  assign final_rate = rate_sum[result_state];
+  assign final_dist = dist_sum[result_state];
+  assign result_rate = final_rate[0] + final_rate[1];
+  assign result_dist = final_dist[0] + final_dist[1];
 
 endmodule

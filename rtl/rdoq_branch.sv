@@ -3,11 +3,16 @@
 // levels and of level zero are squared and summed first, and the rate table
 // row joins at the fifth stage. Then each transition keeps its cheaper
 // candidate, the least branch is subtracted, and the branch differences that
-// the ACS compares are formed.
+// the ACS compares are formed. The five exact errors travel beside the costs,
+// so that the ACS can sum the distortion of every survivor path. The error of
+// level zero, Cb^2 + Cr^2, is the same in every mode, so only the lane of
+// mode 1 (OWN_ZERO) forms it. The other lanes take its cost term at stage 4
+// and the error itself at the output.
 module rdoq_branch
   import rdoq_pkg::*;
 #(
-  parameter int MODE = 1
+  parameter int MODE = 1,
+  parameter bit OWN_ZERO = 1'b1
 ) (
   input  logic                  clk,
   input  logic                  rst,
@@ -23,10 +28,15 @@ module rdoq_branch
   input  logic [14:0]           base,
   input  logic [2:0][1:0]       offset,
   input  rate_entry_t [15:0]    rate_row,
+  input  logic [24:0]           zero_partial_in,
+  input  logic [32:0]           zero_error_in,
+  output logic [24:0]           zero_partial,
+  output logic [32:0]           zero_error,
   output logic [3:0][1:0][20:0] branch,
   output logic [3:0][21:0]      diff,
   output logic [3:0][1:0][10:0] rate,
-  output logic [3:0][1:0][1:0]  cand
+  output logic [3:0][1:0][1:0]  cand,
+  output logic [4:0][32:0]      error
 );
 
   localparam logic [20:0] SAT_BRANCH = 21'h1fffff;
@@ -95,8 +105,16 @@ module rdoq_branch
     assign major_neg = rebuilt + ~major + 18'd1;
     assign minor_pos = minor + term + 18'(carry);
     assign minor_neg = ~minor + ~term + 18'(2 - 32'(carry));
-    assign abs_major[i] = major_pos[17] ? major_neg[15:0] : major_pos[15:0];
-    assign abs_minor[i] = minor_pos[17] ? minor_neg[15:0] : minor_pos[15:0];
+
+    // A lane without its own zero slot leaves it at 0, and synthesis
+    // removes the squares and registers behind it.
+    if (i == 4 && !OWN_ZERO) begin : g_shared
+      assign abs_major[i] = 16'd0;
+      assign abs_minor[i] = 16'd0;
+    end else begin : g_own
+      assign abs_major[i] = major_pos[17] ? major_neg[15:0] : major_pos[15:0];
+      assign abs_minor[i] = minor_pos[17] ? minor_neg[15:0] : minor_pos[15:0];
+    end
   end
 
   logic             clk_stage1;
@@ -248,7 +266,9 @@ module rdoq_branch
   end
 
   logic             clk_stage4;
+  logic [4:0][24:0] partial_own;
   logic [4:0][24:0] partial_q;
+  logic [4:0][32:0] error_n4;
   logic [3:0][20:0] escape_cost_q;
   logic [3:0][1:0]  level_class_q4;
   logic [3:0]       parity_q4;
@@ -278,11 +298,21 @@ module rdoq_branch
   end
 
   always_ff @(posedge clk_stage4) begin
-    partial_q <= partial;
+    error_n4 <= ~error_q;
+    partial_own <= partial;
     level_class_q4 <= level_class_q3;
     parity_q4 <= ~parity_n3;
     escape_bits_q4 <= escape_bits_q3;
   end
+
+  // zero slot of this lane or of the lane of mode 1
+  if (OWN_ZERO) begin : g_zero_own
+    assign partial_q = partial_own;
+  end else begin : g_zero_shared
+    assign partial_q = {zero_partial_in, partial_own[3:0]};
+  end
+
+  assign zero_partial = partial_own[4];
 
   // Cost C(state, index) and R from the rate row. Only the saturation flag is
   // formed here, and the next stage applies it, to keep the wide select out
@@ -316,6 +346,7 @@ module rdoq_branch
   logic [3:0][2:0][24:0] cost_q;
   logic [3:0][2:0][10:0] cand_rate_q;
   logic [3:0]            parity_q5;
+  logic [4:0][32:0]      error_q5;
 
   rdoq_clkgate u_gate_stage5 (.clk(clk), .en((~stall & valid[4]) | rst), .scan_en(scan_en), .gclk(clk_stage5));
 
@@ -323,6 +354,7 @@ module rdoq_branch
     cost_q <= cost;
     cand_rate_q <= cand_rate;
     parity_q5 <= parity_q4;
+    error_q5 <= ~error_n4;
   end
 
   // Cheaper candidate of each transition, ties to the lower index. Index 1
@@ -376,6 +408,7 @@ module rdoq_branch
   logic [3:0][1:0][10:0] branch_rate_q6;
   logic [3:0][1:0][1:0]  branch_cand_q6;
   logic [3:0][23:0]      least_of_state_q;
+  logic [4:0][32:0]      error_n6;
 
   rdoq_clkgate u_gate_stage6 (.clk(clk), .en((~stall & valid[5]) | rst), .scan_en(scan_en), .gclk(clk_stage6));
 
@@ -384,6 +417,7 @@ module rdoq_branch
     branch_rate_q6 <= branch_rate;
     branch_cand_q6 <= branch_cand;
     least_of_state_q <= least_of_state;
+    error_n6 <= ~error_q5;
   end
 
   // least branch, six compares at once
@@ -415,6 +449,7 @@ module rdoq_branch
   logic [3:0][1:0][1:0]  branch_cand_n7;
   logic [3:0][1:0][23:0] branch_cost_q7;
   logic [23:0]           least_q;
+  logic [4:0][32:0]      error_q7;
 
   rdoq_clkgate u_gate_stage7 (.clk(clk), .en((~stall & valid[6]) | rst), .scan_en(scan_en), .gclk(clk_stage7));
 
@@ -423,6 +458,7 @@ module rdoq_branch
     branch_rate_n7 <= ~branch_rate_q6;
     branch_cand_n7 <= ~branch_cand_q6;
     least_q <= least;
+    error_q7 <= ~error_n6;
   end
 
   assign branch_cost_q7 = ~branch_cost_n7;
@@ -443,6 +479,7 @@ module rdoq_branch
   logic [3:0][1:0][20:0] normal_q8;
   logic [3:0][1:0][10:0] branch_rate_q8;
   logic [3:0][1:0][1:0]  branch_cand_q8;
+  logic [4:0][32:0]      error_n8;
 
   rdoq_clkgate u_gate_stage8 (.clk(clk), .en((~stall & valid[7]) | rst), .scan_en(scan_en), .gclk(clk_stage8));
 
@@ -450,6 +487,7 @@ module rdoq_branch
     normal_q8 <= normal;
     branch_rate_q8 <= ~branch_rate_n7;
     branch_cand_q8 <= ~branch_cand_n7;
+    error_n8 <= ~error_q7;
   end
 
   // Bn(lower) - Bn(upper) for each next state. Next state n is reached from
@@ -470,6 +508,7 @@ module rdoq_branch
   logic [3:0][21:0]      diff_n;
   logic [3:0][1:0][10:0] rate_n;
   logic [3:0][1:0][1:0]  cand_n;
+  logic [4:0][32:0]      error_q9;
 
   rdoq_clkgate u_gate_stage9 (.clk(clk), .en((~stall & valid[8]) | rst), .scan_en(scan_en), .gclk(clk_stage9));
 
@@ -478,11 +517,19 @@ module rdoq_branch
     rate_n <= ~branch_rate_q8;
     cand_n <= ~branch_cand_q8;
     diff_n <= ~difference;
+    error_q9 <= ~error_n8;
   end
 
   assign branch = ~branch_n;
   assign diff = ~diff_n;
   assign rate = ~rate_n;
   assign cand = ~cand_n;
+  assign zero_error = error_q9[4];
+
+  if (OWN_ZERO) begin : g_error_own
+    assign error = error_q9;
+  end else begin : g_error_shared
+    assign error = {zero_error_in, error_q9[3:0]};
+  end
 
 endmodule

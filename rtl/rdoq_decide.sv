@@ -1,10 +1,13 @@
-// Mode decision. At load we take lambda, the cost shift and each mode's rate
-// R, and a shift-and-add multiplier forms lambda*R for the three modes while
-// the measure pass runs. When the three D are final (start), one shifter and
-// one adder give J = (D >> cost_shift) + ((lambda*R + 16) >> 5), one mode a
+// Mode decision. At load we take lambda, and a shift-and-add multiplier forms
+// lambda*R for the three modes in sixteen cycles. Then one shifter and one
+// adder give J = (D >> cost_shift) + ((lambda*R + 16) >> 5), one mode a
 // cycle. The least J wins, ties to the lower mode, and the record is valid
-// while done is high.
-module rdoq_decide (
+// while done is high, DECIDE_DEPTH cycles after load. The rates, distortions
+// and cost shift are read where they are held upstream, so they must stay
+// unchanged from load until done.
+module rdoq_decide
+  import rdoq_pkg::*;
+(
   input  logic             clk,
   input  logic             rst,
   input  logic             stall,
@@ -14,8 +17,6 @@ module rdoq_decide (
   input  logic [15:0]      lambda,
   input  logic [4:0]       cost_shift,
   input  logic [2:0][20:0] rate,
-
-  input  logic             start,
   input  logic [2:0][42:0] distortion,
 
   output logic             done,
@@ -28,17 +29,14 @@ module rdoq_decide (
   localparam int PRODUCT_STEPS = 16;
 
   logic             clk_control;
-  logic             clk_held;
   logic             clk_product;
   logic             clk_shift;
   logic             clk_cost;
   logic             clk_mode;
 
   logic [4:0]       steps_left;
+  logic             start;
   logic [3:0]       phase;
-
-  logic [2:0][20:0] rate_held;
-  logic [4:0]       shift_held;
 
   logic [15:0]      lambda_bits;
   logic [2:0][20:0] product_high;
@@ -61,13 +59,6 @@ module rdoq_decide (
     .en      (~stall | rst),
     .scan_en (scan_en),
     .gclk    (clk_control)
-  );
-
-  rdoq_clkgate u_gate_held (
-    .clk     (clk),
-    .en      ((~stall & load) | rst),
-    .scan_en (scan_en),
-    .gclk    (clk_held)
   );
 
   rdoq_clkgate u_gate_product (
@@ -102,6 +93,7 @@ module rdoq_decide (
   always_ff @(posedge clk_control) begin
     if (rst) begin
       steps_left <= 5'd0;
+      start <= 1'b0;
       phase <= 4'd0;
       done <= 1'b0;
     end else begin
@@ -110,15 +102,10 @@ module rdoq_decide (
       end else if (steps_left != 5'd0) begin
         steps_left <= steps_left - 5'd1;
       end
+      start <= (steps_left == 5'd1);
       phase <= {phase[2:0], start};
       done <= phase[3];
     end
-  end
-
-  // operands of the TU
-  always_ff @(posedge clk_held) begin
-    rate_held <= rate;
-    shift_held <= cost_shift;
   end
 
   // lambda*R, least significant lambda bit first. Product bits 0 to 3 shift
@@ -136,7 +123,7 @@ module rdoq_decide (
     logic [20:0] high;
     logic [11:0] low;
 
-    assign partial = {1'b0, high} + (lambda_bits[0] ? {1'b0, rate_held[m]} : 22'd0);
+    assign partial = {1'b0, high} + (lambda_bits[0] ? {1'b0, rate[m]} : 22'd0);
 
     always_ff @(posedge clk_product) begin
       if (load) begin
@@ -170,7 +157,7 @@ module rdoq_decide (
   end
 
   always_ff @(posedge clk_shift) begin
-    shifted <= distortion_pick >> shift_held;
+    shifted <= distortion_pick >> cost_shift;
     lambda_rate <= lambda_rate_pick;
     round <= round_pick;
   end
@@ -202,15 +189,15 @@ module rdoq_decide (
     case (mode)
       2'd2: begin
         win_dist = distortion[1];
-        win_rate = rate_held[1];
+        win_rate = rate[1];
       end
       2'd3: begin
         win_dist = distortion[2];
-        win_rate = rate_held[2];
+        win_rate = rate[2];
       end
       default: begin
         win_dist = distortion[0];
-        win_rate = rate_held[0];
+        win_rate = rate[0];
       end
     endcase
   end
@@ -219,9 +206,19 @@ module rdoq_decide (
   assert property (@(posedge clk) disable iff (rst) !start || steps_left == 5'd0)
     else $error("lambda*R not complete at the first cost");
 
-  // A new TU must not overwrite the rates before the record has left
+  // The schedule of the backtrace counts on this depth.
+  assert property (@(posedge clk) disable iff (rst) !done || DECIDE_DEPTH == PRODUCT_STEPS + 6)
+    else $error("DECIDE_DEPTH does not match the decision pipeline");
+
+  // the operands read upstream hold still over the decision
   assert property (@(posedge clk) disable iff (rst)
-    !(load && !stall && (start || phase != 4'd0 || done)))
+    !(steps_left != 5'd0 || start || phase != 4'd0 || done)
+    || ($stable(rate) && $stable(distortion) && $stable(cost_shift)))
+    else $error("decision operands changed before done");
+
+  // A new TU must not load before the record has left
+  assert property (@(posedge clk) disable iff (rst)
+    !(load && !stall && (steps_left != 5'd0 || start || phase != 4'd0 || done)))
     else $error("load while a decision is in progress");
 
 endmodule

@@ -1,8 +1,13 @@
 // One trellis lane runs the dependent-quantization trellis of joint mode MODE
 // over the broadcast pairs, one position a cycle. A pair passes the joint
 // coefficient, candidate, dequantization and branch stages and then the ACS,
-// whose survivors are packed four positions to a word. Each pair carries the
-// operand set of its TU, so a TU can follow the previous one without a gap.
+// whose survivors are packed four positions to a word. The ACS also sums the
+// exact distortion of every survivor path, so the lane's done gives the D and
+// R of its best path. Each pair carries the operand set of its TU, so a TU can
+// follow the previous one without a gap. Only the lane of mode 1 forms the
+// error of level zero, and the other lanes, which run in lockstep with it,
+// take its cost term and its error from the zero_* ports. They take the pair
+// itself from that lane too, just before the branch stages.
 module rdoq_lane
   import rdoq_pkg::*;
 #(
@@ -25,13 +30,20 @@ module rdoq_lane
   input  logic                op_bank,
   input  mode_op_t [2:0]      op_mode,
   input  rate_entry_t [15:0]  rate_row,
+  input  logic [24:0]         zero_partial_in,
+  input  logic [32:0]         zero_error_in,
+  input  logic [1:0][15:0]    pair_in,
+  output logic [24:0]         zero_partial,
+  output logic [32:0]         zero_error,
+  output logic [1:0][15:0]    pair_out,
   output logic                surv_we,
   output logic                surv_bank,
   output logic [7:0]          surv_addr,
   output logic [63:0]         surv_wdata,
   output logic                done,
   output logic [1:0]          done_state,
-  output logic [20:0]         done_rate
+  output logic [20:0]         done_rate,
+  output logic [42:0]         done_dist
 );
 
   // Stage k is register k after the broadcast register (stage 0). The rate
@@ -43,6 +55,9 @@ module rdoq_lane
   localparam int BRANCH_IN = 9;
   localparam int ACS_IN = 18;
   localparam int ACS_OUT = 19;
+
+  // the lane of mode 1 carries the pair to the branch stages for all lanes
+  localparam bit OWN_PAIR = (MODE == 1);
 
   // operand sets
   mode_op_t [1:0]  op_q;
@@ -122,10 +137,15 @@ module rdoq_lane
       last_held[stage] <= ~last_held[stage-1];
     end
 
-    if (stage <= BRANCH_IN) begin : g_pair
+    if (stage <= BRANCH_IN && OWN_PAIR) begin : g_pair
       always_ff @(posedge clk_stage) begin
         cb_held[stage] <= ~cb_held[stage-1];
         cr_held[stage] <= ~cr_held[stage-1];
+      end
+    end else if (stage == BRANCH_IN) begin : g_pair_shared
+      always_ff @(posedge clk_stage) begin
+        cb_held[stage] <= ~pair_in[0];
+        cr_held[stage] <= ~pair_in[1];
       end
     end
 
@@ -161,7 +181,7 @@ module rdoq_lane
     assign first_q[stage] = first_held[stage] ^ ODD;
     assign last_q[stage] = last_held[stage] ^ ODD;
 
-    if (stage <= BRANCH_IN) begin : g_pair
+    if (stage <= BRANCH_IN && (OWN_PAIR || stage == JOINT_IN || stage == BRANCH_IN)) begin : g_pair
       assign cb_q[stage] = cb_held[stage] ^ {16{ODD}};
       assign cr_q[stage] = cr_held[stage] ^ {16{ODD}};
     end
@@ -174,6 +194,12 @@ module rdoq_lane
       assign base_q[stage] = base_held[stage] ^ {15{ODD}};
       assign offset_q[stage] = offset_held[stage] ^ {6{ODD}};
     end
+  end
+
+  if (OWN_PAIR) begin : g_pair_out
+    assign pair_out = {cr_q[BRANCH_IN-1], cb_q[BRANCH_IN-1]};
+  end else begin : g_pair_none
+    assign pair_out = '0;
   end
 
   // joint coefficient
@@ -253,6 +279,7 @@ module rdoq_lane
   logic [3:0][21:0]      diff;
   logic [3:0][1:0][10:0] branch_rate;
   logic [3:0][1:0][1:0]  branch_cand;
+  logic [4:0][32:0]      branch_error;
 
   rdoq_clkgate u_gate_branch_op (.clk(clk), .en((~stall & valid[BRANCH_IN-1]) | rst), .scan_en(scan_en), .gclk(clk_branch_op));
 
@@ -260,48 +287,59 @@ module rdoq_lane
   always_ff @(posedge clk_branch_op)
     op_branch <= op_q[set_q[BRANCH_IN-1]];
 
-  rdoq_branch #(.MODE(MODE)) u_branch (
-    .clk        (clk),
-    .rst        (rst),
-    .stall      (stall),
-    .scan_en    (scan_en),
-    .valid      (valid[BRANCH_IN+8:BRANCH_IN]),
-    .csign      (op_branch.csign),
-    .cost_shift (op_branch.cost_shift),
-    .lambda     (op_branch.lambda),
-    .cb         (cb_q[BRANCH_IN]),
-    .cr         (cr_q[BRANCH_IN]),
-    .level      (level),
-    .base       (base_q[BRANCH_IN]),
-    .offset     (offset_q[BRANCH_IN]),
-    .rate_row   (rate_row),
-    .branch     (branch),
-    .diff       (diff),
-    .rate       (branch_rate),
-    .cand       (branch_cand)
+  rdoq_branch #(.MODE(MODE), .OWN_ZERO(MODE == 1)) u_branch (
+    .clk             (clk),
+    .rst             (rst),
+    .stall           (stall),
+    .scan_en         (scan_en),
+    .valid           (valid[BRANCH_IN+8:BRANCH_IN]),
+    .csign           (op_branch.csign),
+    .cost_shift      (op_branch.cost_shift),
+    .lambda          (op_branch.lambda),
+    .cb              (cb_q[BRANCH_IN]),
+    .cr              (cr_q[BRANCH_IN]),
+    .level           (level),
+    .base            (base_q[BRANCH_IN]),
+    .offset          (offset_q[BRANCH_IN]),
+    .rate_row        (rate_row),
+    .zero_partial_in (zero_partial_in),
+    .zero_error_in   (zero_error_in),
+    .zero_partial    (zero_partial),
+    .zero_error      (zero_error),
+    .branch          (branch),
+    .diff            (diff),
+    .rate            (branch_rate),
+    .cand            (branch_cand),
+    .error           (branch_error)
   );
 
   // add-compare-select
   logic [3:0][23:0] cost;
-  logic [3:0][20:0] rate_sum;
+  logic [20:0]      result_rate;
+  logic [42:0]      result_dist;
   logic [3:0]       pick;
   logic [3:0][1:0]  cand;
 
   rdoq_acs u_acs (
-    .clk       (clk),
-    .rst       (rst),
-    .stall     (stall),
-    .scan_en   (scan_en),
-    .in_valid  (valid[ACS_IN]),
-    .in_first  (first_q[ACS_IN]),
-    .in_branch (branch),
-    .in_diff   (diff),
-    .in_rate   (branch_rate),
-    .in_cand   (branch_cand),
-    .cost      (cost),
-    .rate_sum  (rate_sum),
-    .pick      (pick),
-    .cand      (cand)
+    .clk          (clk),
+    .rst          (rst),
+    .stall        (stall),
+    .scan_en      (scan_en),
+    .in_valid     (valid[ACS_IN]),
+    .in_first     (first_q[ACS_IN]),
+    .sum_valid    (valid[ACS_OUT]),
+    .sum_first    (first_q[ACS_OUT]),
+    .in_branch    (branch),
+    .in_diff      (diff),
+    .in_rate      (branch_rate),
+    .in_cand      (branch_cand),
+    .in_error     (branch_error),
+    .cost         (cost),
+    .result_state (done_state),
+    .result_rate  (result_rate),
+    .result_dist  (result_dist),
+    .pick         (pick),
+    .cand         (cand)
   );
 
   // survivor record {0, candidate, predecessor} per state
@@ -340,9 +378,11 @@ module rdoq_lane
   // packing and TU result
   logic clk_pack;
   logic clk_final;
+  logic clk_result;
 
   rdoq_clkgate u_gate_pack (.clk(clk), .en((~stall & valid[ACS_OUT]) | rst), .scan_en(scan_en), .gclk(clk_pack));
   rdoq_clkgate u_gate_final (.clk(clk), .en((~stall & valid[ACS_OUT] & last_q[ACS_OUT]) | rst), .scan_en(scan_en), .gclk(clk_final));
+  rdoq_clkgate u_gate_result (.clk(clk), .en((~stall & final_q) | rst), .scan_en(scan_en), .gclk(clk_result));
 
   // one clock gate per slot, so the word needs no hold multiplexers
   for (genvar j = 0; j < 4; j++) begin : g_slot
@@ -357,9 +397,13 @@ module rdoq_lane
   always_ff @(posedge clk_pack)
     surv_bank <= bank_q[set_q[ACS_OUT]];
 
-  always_ff @(posedge clk_final) begin
+  always_ff @(posedge clk_final)
     done_state <= final_state;
-    done_rate <= rate_sum[final_state];
+
+  // the sums of the last position arrive a cycle after its costs
+  always_ff @(posedge clk_result) begin
+    done_rate <= result_rate;
+    done_dist <= result_dist;
   end
 
   always_ff @(posedge clk_ctrl) begin

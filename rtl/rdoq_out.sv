@@ -3,7 +3,9 @@
 // The buffer runs in every cycle, so it drains to the port while the
 // pipeline is frozen and takes the one beat that is in flight when the stall
 // starts. Each entry carries the tag of the record register that belongs to
-// its TU, and a record is written at the decision, before its TU's first beat.
+// its TU. A record is written at the decision, before its TU's first beat and
+// possibly before the previous TU's last beat, so the beats count their own
+// TUs to find the tag.
 module rdoq_out (
   input  logic             clk,
   input  logic             rst,
@@ -60,6 +62,7 @@ module rdoq_out (
   logic [191:0]     spare_data;
 
   logic             next_record;
+  logic             beat_record;
   record_t [1:0]    record;
   record_t          head_record;
   logic [1:0]       record_busy;
@@ -117,6 +120,7 @@ module rdoq_out (
       head_shown <= 1'b0;
       spare_valid <= 1'b0;
       next_record <= 1'b0;
+      beat_record <= 1'b0;
     end else begin
       if (head_free) begin
         head_valid <= spare_valid | take;
@@ -130,6 +134,9 @@ module rdoq_out (
       end
       if (record_load) begin
         next_record <= ~next_record;
+      end
+      if (take & beat_last) begin
+        beat_record <= ~beat_record;
       end
     end
   end
@@ -146,7 +153,7 @@ module rdoq_out (
     end else begin
       out_data <= beat_data;
       out_last <= beat_last;
-      head_tag <= ~next_record;
+      head_tag <= beat_record;
     end
   end
 
@@ -154,7 +161,7 @@ module rdoq_out (
   always_ff @(posedge clk_spare) begin
     spare_data <= beat_data;
     spare_last <= beat_last;
-    spare_tag <= ~next_record;
+    spare_tag <= beat_record;
   end
 
   // per-TU records

@@ -32,12 +32,15 @@ package rdoq_pkg;
   localparam int RATE_LEAD = 14;
 
   // reconstruction unit depth
-  localparam int RECON_DEPTH = 12;
+  localparam int RECON_DEPTH = 10;
+
+  // mode decision, from its load to its done
+  localparam int DECIDE_DEPTH = 22;
 
   // backtrace timing, in unstalled cycles after bt_start: out_valid rises
-  // with the first beat at N/2 + BT_FIRST_BEAT, and the next bt_start is
-  // taken from N/2 + N/4 + BT_BUSY0 on
-  localparam int BT_FIRST_BEAT = 2 * RECON_DEPTH + 13;
-  localparam int BT_BUSY0 = RECON_DEPTH + 11;
+  // with the first beat at BT_FIRST_BEAT, and the next bt_start is taken
+  // from N/2 + BT_BUSY0 on
+  localparam int BT_FIRST_BEAT = DECIDE_DEPTH + RECON_DEPTH + 5;
+  localparam int BT_BUSY0 = DECIDE_DEPTH + 2;
 
 endpackage

@@ -438,14 +438,14 @@ module rdoq_seq
       for (int k = 0; k < 2; k++) begin
         if (go && next_parity == 1'(k)) begin
           ops_left[k] <= 11'((16 << next_size) + OPS_HOLD);
-          surv_left[k] <= 12'((28 << next_size) + BT_HOLD);
+          surv_left[k] <= 12'((24 << next_size) + BT_HOLD);
         end else begin
           ops_left[k] <= ops_left[k] - 11'(ops_left[k] != 11'd0);
           surv_left[k] <= surv_left[k] - 12'(surv_left[k] != 12'd0);
         end
       end
       if (go) begin
-        bt_next_left <= 12'((28 << next_size) + BT_HOLD);
+        bt_next_left <= 12'((24 << next_size) + BT_HOLD);
       end else begin
         bt_next_left <= bt_next_left - 12'(bt_next_left != 12'd0);
       end
@@ -487,7 +487,7 @@ module rdoq_seq
         bt_parity <= ~bt_parity;
       end
       if (bt_start) begin
-        bt_left <= 11'((12 << bt_size) + BT_BUSY0 - 1);
+        bt_left <= 11'((8 << bt_size) + BT_BUSY0 - 1);
       end else if (bt_left != 11'd0) begin
         bt_left <= bt_left - 11'd1;
       end

@@ -459,7 +459,7 @@ module rdoq_tb;
     int offset;
 
     size = tu_size[tu];
-    offset = int'(latency) - 3 * size / 2;
+    offset = int'(latency) - size;
     if (!latency_by_size.exists(size)) begin
       latency_by_size[size] = int'(latency);
     end else if (latency_by_size[size] != latency) begin
@@ -470,7 +470,7 @@ module rdoq_tb;
       offset_known = 1'b1;
       latency_offset = offset;
     end else if (offset != latency_offset) begin
-      fail($sformatf("case %s TU %0d (%0dx%0d): latency %0d is not 3N/2 + L0 with L0 = %0d from earlier TUs",
+      fail($sformatf("case %s TU %0d (%0dx%0d): latency %0d is not N + L0 with L0 = %0d from earlier TUs",
                      case_name, tu, tu_width[tu], tu_height[tu], latency, latency_offset));
     end
     if (size == 1024 && latency > MAX_LATENCY_1024)
@@ -1219,6 +1219,17 @@ module rdoq_tb;
     tick(random_below(30));
     clk_reset(1'b1);
 
+    // While the mode decision runs, between a TU's trellis and its first
+    // output beat (L(N) = N + 64 splits as 5 + N + 22, then 22 cycles of
+    // decision)
+    for (int round = 0; round < 3; round++) begin
+      wait_confirmed();
+      ensure_tus(6);
+      wait_tus_in(1);
+      tick(tu_size[due_tu[$]] + 27 + random_below(22));
+      clk_reset(1'b0);
+    end
+
     // With backpressure and gaps, at random points
     ready_regimes = 1'b1;
     for (int round = 0; round < 4; round++) begin
@@ -1261,7 +1272,7 @@ module rdoq_tb;
     if (random_state == 0) random_state = 32'h2545f491;
 
     case (test_name)
-      "workload", "mixed", "backpressure", "operands", "ring", "proto", "saturation": case_name = test_name;
+      "workload", "mixed", "backpressure", "operands", "ring", "proto", "saturation", "small": case_name = test_name;
       "reset_clk": case_name = "reset";
       "reset_ring": case_name = "ring";
       default: abort($sformatf("unknown test %s", test_name));

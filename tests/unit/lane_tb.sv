@@ -1,6 +1,7 @@
 `timescale 1ns/1ps
 
-// Unit bench of rdoq_lane against the model's survivors, final states and rates
+// Unit bench of rdoq_lane against the model's survivors, final states, rates
+// and distortions
 module lane_tb;
   import rdoq_pkg::*;
 
@@ -16,7 +17,7 @@ module lane_tb;
   logic [58:0] ops [MAX_TUS];
   logic [30:0] rates [MAX_TUS * 64];
   logic [84:0] words [MAX_WORDS];
-  logic [22:0] results [MAX_TUS];
+  logic [65:0] results [MAX_TUS];
 
   int pair_count;
   int tu_count;
@@ -49,8 +50,67 @@ module lane_tb;
   logic done;
   logic [1:0] done_state;
   logic [20:0] done_rate;
+  logic [42:0] done_dist;
+  logic [24:0] zero_partial_in;
+  logic [32:0] zero_error_in;
+  logic [24:0] zero_partial;
+  logic [32:0] zero_error;
+  logic [1:0][15:0] pair_in;
+  logic [1:0][15:0] pair_out;
 
   rdoq_lane #(.MODE(MODE)) dut (.*);
+
+  // The lanes of modes 2 and 3 take the error of level zero from a lane of
+  // mode 1 that runs beside them with the same cost shift.
+  logic        helper_surv_we;
+  logic        helper_surv_bank;
+  logic [7:0]  helper_surv_addr;
+  logic [63:0] helper_surv_wdata;
+  logic        helper_done;
+  logic [1:0]  helper_done_state;
+  logic [20:0] helper_done_rate;
+  logic [42:0] helper_done_dist;
+  logic [24:0] helper_zero_partial;
+  logic [32:0] helper_zero_error;
+  logic [1:0][15:0] helper_pair;
+
+  rdoq_lane #(.MODE(1)) helper (
+    .clk             (clk),
+    .rst             (rst),
+    .stall           (stall),
+    .scan_en         (scan_en),
+    .bc_valid        (bc_valid),
+    .bc_first        (bc_first),
+    .bc_last         (bc_last),
+    .bc_pos          (bc_pos),
+    .bc_pclass       (bc_pclass),
+    .bc_cb           (bc_cb),
+    .bc_cr           (bc_cr),
+    .bc_set          (bc_set),
+    .op_load         (op_load),
+    .op_set          (op_set),
+    .op_bank         (op_bank),
+    .op_mode         (op_mode),
+    .rate_row        (rate_row),
+    .zero_partial_in (25'd0),
+    .zero_error_in   (33'd0),
+    .pair_in         (32'd0),
+    .zero_partial    (helper_zero_partial),
+    .zero_error      (helper_zero_error),
+    .pair_out        (helper_pair),
+    .surv_we         (helper_surv_we),
+    .surv_bank       (helper_surv_bank),
+    .surv_addr       (helper_surv_addr),
+    .surv_wdata      (helper_surv_wdata),
+    .done            (helper_done),
+    .done_state      (helper_done_state),
+    .done_rate       (helper_done_rate),
+    .done_dist       (helper_done_dist)
+  );
+
+  assign zero_partial_in = helper_zero_partial;
+  assign zero_error_in = helper_zero_error;
+  assign pair_in = helper_pair;
 
   always #0.5 clk = ~clk;
 
@@ -151,8 +211,9 @@ module lane_tb;
         if (done) begin
           if (results_seen >= tu_count)
             fail("done beyond the last TU");
-          else if ({done_state, done_rate} != results[results_seen])
-            fail($sformatf("TU %0d: final state %0d rate %0d, expected %0d %0d", results_seen, done_state, done_rate, results[results_seen][22:21], results[results_seen][20:0]));
+          else if ({done_dist, done_state, done_rate} != results[results_seen])
+            fail($sformatf("TU %0d: final state %0d rate %0d distortion %0d, expected %0d %0d %0d", results_seen, done_state, done_rate, done_dist,
+                           results[results_seen][22:21], results[results_seen][20:0], results[results_seen][65:23]));
           else if (unstalled != sent_at[tu_last_pair[results_seen]] + LANE_DEPTH)
             fail($sformatf("TU %0d: done at the wrong cycle", results_seen));
           results_seen++;
@@ -179,6 +240,7 @@ module lane_tb;
             mode_op_t [2:0] modes;
             modes = {6{$urandom}};
             modes[MODE-1] = mode_op_t'(ops[tu][58:1]);
+            modes[0] = mode_op_t'(ops[tu][58:1]);
             op_load <= 1'b1;
             op_set <= 1'(tu % 2);
             op_bank <= ops[tu][0];

@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-// Unit bench of rdoq_recon against the model's levels, Cb', Cr' and errors
+// Unit bench of rdoq_recon against the model's levels, Cb' and Cr'
 module recon_tb;
   import rdoq_pkg::*;
 
@@ -8,7 +8,7 @@ module recon_tb;
   localparam int TIMEOUT = 1 << 23;
 
   logic [93:0] inputs [MAX_INPUTS];
-  logic [80:0] expected [MAX_INPUTS];
+  logic [47:0] expected [MAX_INPUTS];
 
   int input_count;
   int stall_percent;
@@ -29,7 +29,6 @@ module recon_tb;
   logic [15:0] out_level;
   logic [15:0] out_cb;
   logic [15:0] out_cr;
-  logic [32:0] out_err;
 
   rdoq_recon dut (.*);
 
@@ -67,23 +66,28 @@ module recon_tb;
         if (out_valid) begin
           if (outputs_seen >= input_count)
             fail("output beyond the last input");
-          else if ({out_level, out_cb, out_cr, out_err} != expected[outputs_seen])
-            fail($sformatf("input %0d: level %h cb %h cr %h err %h, expected %h", outputs_seen, out_level, out_cb, out_cr, out_err, expected[outputs_seen]));
+          else if ({out_level, out_cb, out_cr} != expected[outputs_seen])
+            fail($sformatf("input %0d: level %h cb %h cr %h, expected %h", outputs_seen, out_level, out_cb, out_cr, expected[outputs_seen]));
           else if (unstalled != sent_at[outputs_seen] + RECON_DEPTH)
             fail($sformatf("input %0d: output at the wrong cycle", outputs_seen));
           outputs_seen++;
         end
         unstalled++;
 
+        // The operands belong to a TU, so they change only once every
+        // earlier input has left the unit.
         in_valid <= 1'b0;
         in_cb <= 16'($urandom);
         in_cr <= 16'($urandom);
         in_state <= 2'($urandom);
         in_cand <= 2'($urandom);
-        in_op <= {2{$urandom}};
-        if (next_input < input_count && ($urandom % 100) >= gap_percent) begin
+        if (next_input < input_count && outputs_seen == next_input
+            && mode_op_t'(inputs[next_input][93:36]) != in_op)
+          in_op <= mode_op_t'(inputs[next_input][93:36]);
+        else if (next_input < input_count && mode_op_t'(inputs[next_input][93:36]) == in_op
+                 && ($urandom % 100) >= gap_percent) begin
           in_valid <= 1'b1;
-          {in_op, in_cb, in_cr, in_state, in_cand} <= inputs[next_input];
+          {in_cb, in_cr, in_state, in_cand} <= inputs[next_input][35:0];
           sent_at[next_input] = unstalled;
           next_input++;
         end

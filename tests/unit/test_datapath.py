@@ -156,12 +156,12 @@ def lane_files(work, mode, seed, tu_count):
                 for nxt, (pick, cand) in enumerate(trace["survivors"][4 * w + j]):
                     data |= ((cand << 1) | pick) << (16 * j + 4 * nxt)
             words.append((index << 73) | (bank << 72) | (w << 64) | data)
-        results.append((trace["final_state"] << 21) | trace["rate"])
+        results.append((trace["trellis_dist"] << 23) | (trace["final_state"] << 21) | trace["rate"])
     write_hex(work / "lane_pairs.hex", pairs, 15)
     write_hex(work / "lane_ops.hex", ops, 15)
     write_hex(work / "lane_rates.hex", rates, 8)
     write_hex(work / "lane_words.hex", words, 22)
-    write_hex(work / "lane_results.hex", results, 6)
+    write_hex(work / "lane_results.hex", results, 17)
     return len(pairs), len(words)
 
 
@@ -177,27 +177,32 @@ def test_lane(mode):
 # Reconstruction unit
 
 def recon_files(work, seed, count):
+    """Inputs in runs of one TU's operands, since the unit holds them per TU."""
     rng = random.Random(seed)
     inputs, expected = [], []
+    run_left = 0
     for index in range(count):
-        kind = ("typical", "small", "extreme", "full")[index % 4]
-        tu = random_tu(rng, kind)
-        mode = rng.choice(model.MODES)
-        op = model.mode_op(tu, mode)
-        cb = tu["cb"][0]
-        cr = tu["cr"][0]
+        if run_left == 0:
+            kind = ("typical", "small", "extreme", "full")[rng.randint(0, 3)]
+            tu = random_tu(rng, kind)
+            mode = rng.choice(model.MODES)
+            op = model.mode_op(tu, mode)
+            run_left = rng.choice((1, 2, rng.randint(1, 64)))
+        run_left -= 1
+        p = rng.randrange(len(tu["cb"]))
+        cb = tu["cb"][p]
+        cr = tu["cr"][p]
         state = rng.randint(0, 3)
         cand = rng.randint(0, 2)
         c = model.joint(mode, cb, cr, op["csign"])
         k = model.candidates(c, op["qs"], op["q_shift"])[state >> 1][cand]
         level = -k if c < 0 else k
-        err, cb_rec, cr_rec = model.level_error(mode, cb, cr, level, state, op)
+        _, cb_rec, cr_rec = model.level_error(mode, cb, cr, level, state, op)
         inputs.append((op_word(op) << 36) | ((cb & 0xFFFF) << 20) | ((cr & 0xFFFF) << 4)
                       | (state << 2) | cand)
-        expected.append(((level & 0xFFFF) << 65) | ((cb_rec & 0xFFFF) << 49)
-                        | ((cr_rec & 0xFFFF) << 33) | err)
+        expected.append(((level & 0xFFFF) << 32) | ((cb_rec & 0xFFFF) << 16) | (cr_rec & 0xFFFF))
     write_hex(work / "recon_inputs.hex", inputs, 24)
-    write_hex(work / "recon_expected.hex", expected, 21)
+    write_hex(work / "recon_expected.hex", expected, 12)
 
 
 def test_recon():
