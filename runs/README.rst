@@ -108,3 +108,23 @@ record beside this file.
      - not routed
      - 209,140 placed
      - 
+   * - ``bench-3``
+     - 39ad550
+     - RTL bench, 11 runs pass; coverage passes; mutants 28/30 and 13/20 (pending)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``synth-3``, ``place-3``
+     - 39ad550, flow 8ab66a0
+     - detailed placement with repair
+     - -2.8
+     - -0.015
+     - not timed (ideal clocks)
+     - not routed
+     - not routed
+     - 157,333 synthesized, 163,778 placed
+     - 32,084
