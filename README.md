@@ -2,58 +2,68 @@
 
 Rapakivi-RDOQ (`rdoq`) is the joint Cb-Cr trellis quantizer of a VVC encoder.
 For each chroma TU (4x4 to 32x32) it runs the four-state dependent-quantization
-trellis for the three joint chroma modes side by side, rebuilds each mode's
-best path as a decoder would, measures its true squared error, and streams
-east the levels and reconstructed Cb and Cr of the mode with the lowest
-D + lambda*R. It is one flat ASAP7 macro at 1.1 GHz with nine SRAM macros.
+trellis for the three joint chroma modes side by side, summing each path's
+exact squared error and rate in the trellis, rebuilds the best mode's path as a
+decoder would, and streams east the levels and reconstructed Cb and Cr of the
+mode with the lowest D + lambda*R. It is one flat ASAP7 macro at 1.1 GHz with
+nine SRAM macros.
 The design is described in `doc/spec.rst` and its ports in
 `doc/interface.rst`.
 
-![Placed layout of run place-2: flops coloured by unit (lanes red, orange and
+![Placed layout of run place-3: cells coloured by unit (lanes red, orange and
 olive, backtrace blue, rate table green, sequencer purple, east skid cyan),
 other cells grey, SRAM macros dark grey](runs/place.png)
 
 ## Targets and measured results
 
 The design is not signed off. No routed layout exists yet, so timing below is
-from placement with ideal clocks.
+from placement with ideal clocks or after the clock tree with placement
+parasitics.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| TU interval, 32x32 back to back | at most 1,040 cycles | 1,026 | `bench-2` (f1cacac) |
-| latency, 32x32, last input to first output | at most 2,150 cycles | 1,600 | `bench-2` (f1cacac) |
-| latency constant per TU size | L(N) = 3N/2 + L0 | L0 = 64 in every run | `bench-2` (f1cacac) |
-| bit-exact against the model | all runs | 10 of 10 runs | `bench-2` (f1cacac) |
-| coverage, mutants | 90% lines and branches; 26/30 and 14/20 caught | 99.9% lines, 99.1% branches; 28/30 and 15/20 | `bench-2` (f1cacac) |
-| setup at SS 0.63 V 100 C, 5% OCV, 27 ps | 909 ps period | WNS -3.4 ps after placement, ideal clocks | `place-2` (6de5566) |
-| cells | 48,000 planned, 96,000 ceiling | 187,890 (177,660 logic cells) | `synth-2` (ae64d66, flow dccd9e2) |
-| aspect ratio | 2.15 to 2.25 | 2.202 | `place-2` (6de5566) |
-| starting utilization | 52% | 52.0% (56% placed) | `place-2` (6de5566) |
-| setup and hold after the clock tree, placement parasitics | 909 ps; hold at FF | setup -20.3 ps at SS, hold +10.7 ps SS and +7.2 ps FF | `cts-1` |
-| clock skew of `clk` flops | small | 71.8 ps spread at SS, 41.6 ps at FF | `cts-1` |
+| TU interval, 32x32 back to back | at most 1,040 cycles | 1,026 | `bench-3` (39ad550) |
+| latency, 32x32, last input to first output | at most 2,150 cycles | 1,088 | `bench-3` (39ad550) |
+| latency constant per TU size | L(N) = N + L0 | L0 = 64 in every run | `bench-3` (39ad550) |
+| bit-exact against the model | all runs | 11 of 11 runs | `bench-3` (39ad550) |
+| coverage | 90% lines and branches | 99.2% lines, 98.4% branches | `bench-3` (39ad550) |
+| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 13 of 20 (pending) | `bench-3` (39ad550) |
+| setup at SS 0.63 V 100 C, 5% OCV, 27 ps | 909 ps period | WNS -2.8 ps after placement, ideal clocks | `place-3` (39ad550, flow 8ab66a0) |
+| cells | 48,000 planned, 96,000 ceiling, size bar 144,000 logic cells | 157,333 (148,460 logic cells) | `synth-3` (39ad550) |
+| aspect ratio | 2.15 to 2.25 | 2.203 | `place-3` |
+| starting utilization | 52% | 52.0% (58% placed) | `place-3` |
+| SLVT share | at most 35% | 0% after placement | `place-3` |
+| setup and hold after the clock tree, placement parasitics | 909 ps; hold at FF | setup -32.6 ps at SS, hold +19.1 ps SS and +6.3 ps FF (previous RTL) | `cts-2` (1144764) |
 | routing, DRC, LVS, IR drop, power, extracted timing | as in `signoff/rdoq.limits.toml` | not run | |
 
 ## Status
 
+RTL freeze: the RTL of commit 39ad550 is frozen. Its last change, which takes
+each mode's distortion from the trellis and drops the measure pass, came from
+the size check and from the detailed router's memory on this machine
+(`runs/route-1.rst`, `runs/place-3.rst`). Any later RTL change needs a reason
+from a report, a review or a failing test.
+
 Closed: the specification and interface, the reference model and its cases,
 the full RTL at three lanes, the self-checking testbench (bit-exact, with the
-throughput and latency goals met), coverage and mutants, the four-state and
-scan-shift scripts, constraints for both modes, and the flow through
-placement.
+throughput and latency goals met), coverage, the four-state and scan-shift
+scripts, constraints for both modes, and the flow through placement.
 
 Open:
 
-- Cell count. The synthesized netlist is about four times the planned size
-  and fails the size check (`signoff/pending`). The causes are in
-  `runs/synth-1.rst`.
-- Timing meets the period at placement within 3.4 ps, with ideal clocks
-  (`runs/place-2.rst`). The placer does not keep the units in the plan's
-  bands (see the picture); no regions constrain them yet.
-- The clock tree is built (`runs/cts-1.rst`), but routing, GDS, hand-off
-  views and a whole sign-off run have not been done. Detailed routing of
-  about 206,000 cells needs an estimated 55 to 65 GB, more than the 48 GB of
-  the machine this project runs on, so the cell count has to come down (or
-  the lanes be hardened as blocks) before the design can be routed here.
+- Cell count. The synthesized netlist is about three times the planned size,
+  and 3% over the size check's bar of 144,000 logic cells
+  (`signoff/pending`). The causes are in `runs/place-3.rst`.
+- Mutants. The control draw catches 13 of 20 against 14. The seven
+  survivors change no port as far as the RTL was read, but the command's
+  proof does not finish on this design (`doc/verification.rst`,
+  `signoff/pending`).
+- Routing, GDS, hand-off views and a whole sign-off run have not been done
+  on the current RTL. The clock tree and global route of the previous RTL
+  are in `runs/cts-2.rst` and `runs/route-1.rst`; detailed routing then
+  needed more memory than the machine's 48 GB.
+- The placer does not keep the units in the plan's bands (see the picture);
+  no regions constrain them.
 - `NUM_LANES` = 2 is not built, because two lanes miss the locked throughput
   and latency limits.
 
