@@ -47,10 +47,19 @@ $(BUILD)/8_eco.inputs: $(BUILD)/7_route.done FORCE
 $(BUILD)/8_eco.done: $(BUILD)/8_eco.inputs
 	$(call stage,eco,eco)
 
-$(BUILD)/final.inputs: $(BUILD)/8_eco.done FORCE
-	$(call digest,$(BUILD)/8_eco.odb flow/finish.tcl flow/stream.py flow/kit.tcl flow/config.mk)
+# ECO=0 finishes the routed database as it stands, without the ECO stage,
+# for a first look at the GDS and the sign-off checks of a fresh route.
+ECO ?= 1
+ifeq ($(ECO),0)
+FINISH_FROM = 7_route
+else
+FINISH_FROM = 8_eco
+endif
+
+$(BUILD)/final.inputs: $(BUILD)/$(FINISH_FROM).done FORCE
+	$(call digest,$(BUILD)/$(FINISH_FROM).odb flow/finish.tcl flow/stream.py flow/kit.tcl flow/config.mk)
 $(BUILD)/final.done: $(BUILD)/final.inputs
-	$(call stage,finish,finish)
+	$(call stage,finish,finish,FINISH_FROM=$(FINISH_FROM))
 
 # Hand-off views: abstract, netlist, parasitics and constraints first, then
 # the Liberty of each corner in a session of its own

@@ -1,7 +1,7 @@
 # Fill, final checks, and the final database, DEF, netlist, GDS and scan chains
 source flow/kit.tcl
 
-read_db $build/8_eco.odb
+read_db $build/$::env(FINISH_FROM).odb
 set block [ord::get_db_block]
 set reports $build/reports
 
