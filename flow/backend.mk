@@ -5,9 +5,10 @@
 BACKEND_OPENROAD = openroad -no_init -no_splash -exit -threads 8
 BACKEND_TCL = flow/backend.tcl flow/kit.tcl flow/config.mk constraints/func.sdc
 
-.PHONY: cts route eco finish views signoff FORCE
+.PHONY: cts grt route eco finish views signoff FORCE
 
 cts: $(BUILD)/6_cts.done
+grt: $(BUILD)/7_1_grt.done
 route: $(BUILD)/7_route.done
 eco: $(BUILD)/8_eco.done
 finish: $(BUILD)/final.done
@@ -37,8 +38,13 @@ $(BUILD)/6_cts.inputs: $(BUILD)/5_place.odb FORCE
 $(BUILD)/6_cts.done: $(BUILD)/6_cts.inputs
 	$(call stage,cts,cts)
 
-$(BUILD)/7_route.inputs: $(BUILD)/6_cts.done FORCE
-	$(call digest,$(BUILD)/6_cts.odb flow/route.tcl $(BACKEND_TCL))
+$(BUILD)/7_1_grt.inputs: $(BUILD)/6_cts.done FORCE
+	$(call digest,$(BUILD)/6_cts.odb flow/global_route.tcl $(BACKEND_TCL))
+$(BUILD)/7_1_grt.done: $(BUILD)/7_1_grt.inputs
+	$(call stage,global_route,global_route)
+
+$(BUILD)/7_route.inputs: $(BUILD)/7_1_grt.done FORCE
+	$(call digest,$(BUILD)/7_1_grt.odb flow/route.tcl $(BACKEND_TCL))
 $(BUILD)/7_route.done: $(BUILD)/7_route.inputs
 	$(call stage,route,route)
 

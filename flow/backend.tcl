@@ -184,7 +184,15 @@ proc check_route_memory {} {
   if {![regexp {MemAvailable:\s+([0-9]+) kB} $text -> available]} {
     error "no MemAvailable line in /proc/meminfo"
   }
-  set available [expr {$available / 1048576.0}]
+  # This process already holds the database, which the measured figures
+  # include, so its own memory counts as available.
+  set channel [open /proc/self/status]
+  set status [read $channel]
+  close $channel
+  if {![regexp {VmRSS:\s+([0-9]+) kB} $status -> resident]} {
+    error "no VmRSS line in /proc/self/status"
+  }
+  set available [expr {($available + $resident) / 1048576.0}]
   puts [format "detailed route: %d instances need about %.0f GB, %.0f GB available" $instances $needed $available]
   if {$available < $needed} {
     error [format "detailed route needs about %.0f GB and only %.0f GB are available" $needed $available]

@@ -1,38 +1,9 @@
-# Global route with timing repair, antenna repair and detailed route
+# Antenna repair and detailed route on the globally routed database
 source flow/backend.tcl
 
-load_clocked_stage 6_cts.odb
+load_clocked_stage 7_1_grt.odb
 set reports $build/reports
-
-# Layers
-# Signals and clocks stay on M2 to M7. M8 and M9 carry only the supply mesh.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-
-# Global route
-pin_access
-global_route_clean $reports/grt_congestion.rpt -congestion_iterations 100
-
-# Repair on global-route parasitics
-estimate_parasitics -global_routing
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route_clean $reports/grt_congestion_design.rpt -end_incremental
-
-estimate_parasitics -global_routing
-repair_both_corners
-global_route -start_incremental
-detailed_placement
-global_route_clean $reports/grt_congestion_timing.rpt -end_incremental
-
-check_placement -verbose
-global_connect
-check_supplies
-estimate_parasitics -global_routing
-report_corner_slack $reports/grt_slack.txt
-report_checks -path_delay max -group_path_count 5 -digits 1 > $reports/grt_paths.txt
-save_stage 7_1_grt.odb
 
 # Antennas
 # The kit's technology LEF has no antenna rules, so this normally finds
