@@ -128,3 +128,23 @@ record beside this file.
      - not routed
      - 157,333 synthesized, 163,778 placed
      - 32,084
+   * - ``cts-3``
+     - 39ad550, flow 73dfb36
+     - clock tree with repair, 4 ps hold margin
+     - -0.3 (SS)
+     - -0.0003
+     - +10.0 SS, +0.9 FF
+     - not routed
+     - not routed
+     - 173,707 placed
+     - 
+   * - ``route-2``
+     - 39ad550, flow of this run's record
+     - global route with repair; detailed route stopped unfinished at the end of the session
+     - -2.1 (SS, global-route parasitics)
+     - -0.011
+     - +6.7 SS, -11.3 FF
+     - 0
+     - see record (router markers, not a DRC deck)
+     - 174,819 placed
+     - 

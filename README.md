@@ -16,9 +16,9 @@ other cells grey, SRAM macros dark grey](runs/place.png)
 
 ## Targets and measured results
 
-The design is not signed off. No routed layout exists yet, so timing below is
-from placement with ideal clocks or after the clock tree with placement
-parasitics.
+The design is not signed off. No detailed route has finished yet, so timing
+below is from placement, the clock tree or the global route, never from
+extracted parasitics.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
@@ -33,8 +33,11 @@ parasitics.
 | aspect ratio | 2.15 to 2.25 | 2.203 | `place-3` |
 | starting utilization | 52% | 52.0% (58% placed) | `place-3` |
 | SLVT share | at most 35% | 0% after placement | `place-3` |
-| setup and hold after the clock tree, placement parasitics | 909 ps; hold at FF | setup -32.6 ps at SS, hold +19.1 ps SS and +6.3 ps FF (previous RTL) | `cts-2` (1144764) |
-| routing, DRC, LVS, IR drop, power, extracted timing | as in `signoff/rdoq.limits.toml` | not run | |
+| setup and hold after the clock tree, placement parasitics | 909 ps; hold at FF | setup -0.3 ps at SS, hold +10.0 ps SS and +0.9 ps FF | `cts-3` (39ad550) |
+| clock skew of `clk` flops | small | 100.3 ps spread at SS, 68.2 ps at FF | `cts-3` (39ad550) |
+| global route | no overflow, signals on M2 to M7 | 0 overflow, 24.3% usage, 1.27 m | `route-2` (39ad550) |
+| setup and hold at global route | 909 ps; hold at FF | setup -2.1 ps at SS, hold +6.7 ps SS and -11.3 ps FF | `route-2` (39ad550) |
+| detailed route, DRC, LVS, IR drop, power, extracted timing | as in `signoff/rdoq.limits.toml` | not finished or not run | `route-2` |
 
 ## Status
 
@@ -58,10 +61,12 @@ Open:
   survivors change no port as far as the RTL was read, but the command's
   proof does not finish on this design (`doc/verification.rst`,
   `signoff/pending`).
-- Routing, GDS, hand-off views and a whole sign-off run have not been done
-  on the current RTL. The clock tree and global route of the previous RTL
-  are in `runs/cts-2.rst` and `runs/route-1.rst`; detailed routing then
-  needed more memory than the machine's 48 GB.
+- Detailed routing, GDS, hand-off views and a whole sign-off run. The
+  clock tree and global route of the current RTL are done (`runs/cts-3.rst`,
+  `runs/route-2.rst`). The detailed router needs about 48 GB at this size,
+  the whole memory of the machine, and ran into swap; its first run had not
+  converged when it was stopped (`runs/route-2.rst`). Fewer instances or
+  more memory are needed for a route that finishes in a few hours.
 - The placer does not keep the units in the plan's bands (see the picture);
   no regions constrain them.
 - `NUM_LANES` = 2 is not built, because two lanes miss the locked throughput
