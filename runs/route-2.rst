@@ -60,5 +60,5 @@ memory grew by about 8 GB between 20% and 30% of the first iteration, when
 the markers appeared, so the two-point estimate in ``check_route_memory``
 undercounts a real design by about 5 GB. The ways on are fewer instances
 (the size check's bar would take about 10,000 more cells off), fewer
-markers in the first iteration (the M2 and M3 usage of 43% and 35% is where
-they gather), or a machine with more memory.
+markers in the first iteration (where they lie was not read), or a machine
+with more memory.
