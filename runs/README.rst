@@ -145,6 +145,6 @@ record beside this file.
      - -0.011
      - +6.7 SS, -11.3 FF
      - 0
-     - see record (router markers, not a DRC deck)
+     - 8,329 router markers after two of its iterations, unfinished
      - 174,819 placed
      - 

@@ -50,9 +50,13 @@ at 50% of the first iteration to keep the router from being stopped for
 lack of memory.
 
 The first iteration ended after 40 minutes with 55,748 markers (peak
-47.8 GB). The first optimisation iteration then ran at about a third of the
-speed, with 9 to 10 GB in swap. The detailed route had not converged when
-the session ended, so no ``7_route.odb``, extracted timing, GDS, views or
+47.8 GB). The first optimisation iteration then took 54 minutes, with 8 to 10 GB in
+swap, and left 8,329 markers::
+
+    [INFO DRT-0199]   Number of violations = 8329.
+    [INFO DRT-0267] cpu time = 06:25:52, elapsed time = 00:53:33, memory = 45066.64 (MB), peak = 47819.83 (MB)
+
+The second optimisation iteration was running when the session ended, so no ``7_route.odb``, extracted timing, GDS, views or
 sign-off run exist for this RTL.
 
 What follows. At 174,819 instances the router takes the whole machine. Its
