@@ -15,17 +15,29 @@ if {[check_antennas -report_file $reports/grt_antennas.txt]} {
 }
 
 # Detailed route
+# The route is bounded at ten iterations, since on this design each of the
+# first ones takes most of an hour and the router keeps nothing until it
+# ends. The database is saved with whatever violations remain, and the ECO
+# stage repairs them on it. Unrouted nets still stop the stage.
 check_route_memory
 detailed_route \
   -output_drc $reports/drt_violations.rpt \
-  -drc_report_iter_step 10 \
+  -drc_report_iter_step 2 \
+  -droute_end_iter 10 \
   -verbose 1
-check_routing
+save_stage 7_route.odb
 
+set violations [drt::detailed_route_num_drvs]
+set channel [open $reports/drt_summary.txt w]
+puts $channel "violations $violations"
+close $channel
+puts "detailed route: $violations violations left for the ECO stage"
+if {![design_is_routed]} {
+  error "detailed route leaves unrouted nets"
+}
 if {[check_antennas -report_file $reports/drt_antennas.txt]} {
   error "antenna violations after detailed route"
 }
-save_stage 7_route.odb
 
 # Slack on extracted parasitics
 extract_corner_parasitics $build/7_route.spef
