@@ -15,15 +15,15 @@ if {[check_antennas -report_file $reports/grt_antennas.txt]} {
 }
 
 # Detailed route
-# The route is bounded at ten iterations, since on this design each of the
-# first ones takes most of an hour and the router keeps nothing until it
-# ends. The database is saved with whatever violations remain, and the ECO
-# stage repairs them on it. Unrouted nets still stop the stage.
+# On this design the first iteration alone takes about an hour and the
+# router keeps nothing until it ends, so the stage runs that iteration,
+# saves the database with whatever violations remain, and leaves the repair
+# iterations to the stage after it. Unrouted nets still stop the stage.
 check_route_memory
 detailed_route \
   -output_drc $reports/drt_violations.rpt \
-  -drc_report_iter_step 2 \
-  -droute_end_iter 10 \
+  -drc_report_iter_step 1 \
+  -droute_end_iter 1 \
   -verbose 1
 save_stage 7_route.odb
 
