@@ -49,7 +49,7 @@ $(BUILD)/7_route.done: $(BUILD)/7_route.inputs
 	$(call stage,route,route)
 
 $(BUILD)/8_eco.inputs: $(BUILD)/7_route.done FORCE
-	$(call digest,$(BUILD)/7_route.odb flow/eco.tcl $(BACKEND_TCL))
+	$(call digest,$(BUILD)/7_route.odb $(BUILD)/7_route.spef flow/eco.tcl $(BACKEND_TCL))
 $(BUILD)/8_eco.done: $(BUILD)/8_eco.inputs
 	$(call stage,eco,eco)
 
