@@ -15,10 +15,12 @@ if {[check_antennas -report_file $reports/grt_antennas.txt]} {
 }
 
 # Detailed route
-# On this design the first iteration alone takes about an hour and the
-# router keeps nothing until it ends, so the stage runs that iteration,
-# saves the database with whatever violations remain, and leaves the repair
-# iterations to the stage after it. Unrouted nets still stop the stage.
+# On this design each of the first iterations takes over an hour, and the
+# router keeps nothing until it ends. The stage runs the first two (the
+# bound counts from iteration 0), saves the database with whatever
+# violations remain, and leaves the later iterations to the ECO stage, whose
+# router repairs the violations in the saved wires. Unrouted nets still stop
+# the stage.
 check_route_memory
 detailed_route \
   -output_drc $reports/drt_violations.rpt \

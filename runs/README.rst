@@ -148,3 +148,13 @@ record beside this file.
      - 8,329 router markers after two of its iterations, unfinished
      - 174,819 placed
      - 
+   * - ``route-3``
+     - 39ad550, flow fe61780
+     - every stage again from synthesis on a new machine (same figures as ``place-3``, ``cts-3`` and ``route-2``); detailed route bounded, first iteration done, second running at the end of the session
+     - -2.1 (SS, global-route parasitics)
+     - -0.011
+     - +6.7 SS, -11.3 FF
+     - 0
+     - 55,748 router markers after the first iteration (61% on M2)
+     - 174,819 placed
+     - 

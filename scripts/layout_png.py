@@ -3,6 +3,8 @@
 Each standard cell is drawn as a box in the colour of its unit, and the SRAM
 macros in grey, so the picture shows where the floorplan put each unit.
     klayout -zz -r scripts/layout_png.py -rd def=build/rdoq/place.def -rd png=runs/place.png
+With -rd wires=1 the signal wires on M4 to M7 are drawn over the cells, thin
+and hatched, for a routed DEF.
 """
 
 import glob
@@ -13,6 +15,7 @@ import pya
 
 def_file = globals().get("def")
 png_file = globals().get("png")
+draw_wires = globals().get("wires") == "1"
 if not def_file or not png_file:
     sys.exit("layout_png: give -rd def=FILE -rd png=FILE")
 
@@ -54,7 +57,7 @@ config.read_lef_with_def = False
 config.produce_cell_outlines = True
 config.cell_outline_layer = "OUTLINE"
 config.produce_special_routing = False
-config.produce_regular_routing = False
+config.produce_regular_routing = draw_wires
 config.produce_via_geometry = False
 config.produce_inst_names = True
 name_key = config.instance_property_name
@@ -95,6 +98,20 @@ for instance in top.each_inst():
 if placed == 0:
     sys.exit("layout_png: the DEF places no cells")
 
+# Signal wires, upper layers only
+WIRES = [("M4", 0x6baed6), ("M5", 0xfd8d3c), ("M6", 0x74c476), ("M7", 0x9e9ac8)]
+wire_layers = {}
+if draw_wires:
+    for index in source.layer_indexes():
+        info = source.get_info(index)
+        for metal, colour in WIRES:
+            if info.name == metal or (info.name == "" and str(info).split()[0] == metal):
+                target = picture.layer(110 + WIRES.index((metal, colour)), 0)
+                wire_layers[target] = colour
+                canvas.shapes(target).insert(top.shapes(index))
+    if not wire_layers:
+        sys.exit("layout_png: wires=1, but the DEF has no wires on M4 to M7")
+
 drawing = os.path.splitext(png_file)[0] + ".oas"
 picture.write(drawing)
 view = pya.LayoutView()
@@ -104,6 +121,7 @@ view.load_layout(drawing, False)
 
 colours = {die_layer: None, other_layer: OTHER, macro_layer: 0x555555}
 colours.update({layers[prefix]: colour for prefix, colour in UNITS})
+colours.update(wire_layers)
 by_source = {f"{picture.get_info(index).layer}/{picture.get_info(index).datatype}": colour
              for index, colour in colours.items()}
 node = view.begin_layers()
@@ -114,6 +132,10 @@ while not node.at_end():
         props.dither_pattern = 1
         props.fill_color = 0xff000000
         props.frame_color = 0xff000000
+    elif props.source.split("@")[0].split("/")[0] in {"110", "111", "112", "113"}:
+        props.dither_pattern = 5
+        props.fill_color = 0xff000000 | colour
+        props.frame_color = 0xff000000 | colour
     else:
         props.dither_pattern = 0
         props.fill_color = 0xff000000 | colour
