@@ -37,7 +37,8 @@ extracted parasitics.
 | clock skew of `clk` flops | small | 100.3 ps spread at SS, 68.2 ps at FF | `cts-3` (39ad550) |
 | global route | no overflow, signals on M2 to M7 | 0 overflow, 24.3% usage, 1.27 m | `route-2` (39ad550) |
 | setup and hold at global route | 909 ps; hold at FF | setup -2.1 ps at SS, hold +6.7 ps SS and -11.3 ps FF | `route-2` (39ad550) |
-| detailed route, DRC, LVS, IR drop, power, extracted timing | as in `signoff/rdoq.limits.toml` | not finished or not run | `route-2` |
+| detailed route | no violation | 55,748 router markers after the first iteration (61% on M2), not finished | `route-3` (39ad550, flow fe61780) |
+| DRC, LVS, IR drop, power, extracted timing | as in `signoff/rdoq.limits.toml` | not run (no routed database yet) | |
 
 ## Status
 
@@ -60,13 +61,16 @@ Open:
 - Mutants. The control draw catches 13 of 20 against 14. The seven
   survivors change no port as far as the RTL was read, but the command's
   proof does not finish on this design (`doc/verification.rst`,
-  `signoff/pending`).
+  `signoff/pending`). A run of the mutants check alone at 606b534 gave the
+  same 13 of 20, with no survivor proved equivalent.
 - Detailed routing, GDS, hand-off views and a whole sign-off run. The
-  clock tree and global route of the current RTL are done (`runs/cts-3.rst`,
-  `runs/route-2.rst`). The detailed router needs about 48 GB at this size,
-  the whole memory of the machine, and ran into swap; its first run had not
-  converged when it was stopped (`runs/route-2.rst`). Fewer instances or
-  more memory are needed for a route that finishes in a few hours.
+  clock tree and global route of the current RTL are done and repeat exactly
+  (`runs/route-3.rst`). The first iteration of the detailed router takes
+  83 minutes and 48 GB, the whole memory of the machine with swap, and
+  leaves 55,748 markers, 61% of them on M2, where every pin via lands. The
+  next route moves global-route demand off M2, runs the first iteration in
+  the route stage, and leaves the repair iterations to the ECO stage, which
+  now routes incrementally but has not yet run on this design.
 - The placer does not keep the units in the plan's bands (see the picture);
   no regions constrain them.
 - `NUM_LANES` = 2 is not built, because two lanes miss the locked throughput
