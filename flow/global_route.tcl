@@ -9,6 +9,11 @@ set reports $build/reports
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
+# Every pin via lands on M2, and the first router iteration of run route-3
+# left 61% of its markers there, so the global route keeps half of M2 free.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.3
+
 # Global route
 pin_access
 global_route_clean $reports/grt_congestion.rpt -congestion_iterations 100

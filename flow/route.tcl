@@ -16,16 +16,15 @@ if {[check_antennas -report_file $reports/grt_antennas.txt]} {
 
 # Detailed route
 # On this design each of the first iterations takes over an hour, and the
-# router keeps nothing until it ends. The stage runs the first two (the
-# bound counts from iteration 0), saves the database with whatever
-# violations remain, and leaves the later iterations to the ECO stage, whose
-# router repairs the violations in the saved wires. Unrouted nets still stop
-# the stage.
+# router keeps nothing until it ends. The stage runs iteration 0 only (the
+# bound counts from 0), saves the database with whatever violations remain,
+# and leaves the later iterations to the ECO stage, whose router repairs the
+# violations in the saved wires. Unrouted nets still stop the stage.
 check_route_memory
 detailed_route \
   -output_drc $reports/drt_violations.rpt \
   -drc_report_iter_step 1 \
-  -droute_end_iter 1 \
+  -droute_end_iter 0 \
   -verbose 1
 save_stage 7_route.odb
 

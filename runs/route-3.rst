@@ -40,16 +40,33 @@ cell pin is on M1 and the signal layers start at M2, so all 519,117 pin vias
 land on M2, and the global route still put 43% of M2's capacity in use
 (``route-2``). The router's own bound counts from iteration 0, so
 ``-droute_end_iter 1`` runs two iterations, and the second one (a full
-rip-up pass, 54 minutes in ``route-2``) started after the first. Its result
-is not in this record.
+rip-up pass, 54 minutes in ``route-2``) started after the first. It was
+stopped at 10% (9 minutes, 47.1 GB), since at that pace it would have ended
+after the working session, so no ``7_route.odb`` was saved. This machine
+ran the first iteration in 83 minutes, where ``route-2`` took 40.
 
 Fix planned
 -----------
 
 Less demand on M2 at global route. The layer adjustment is 0.25 on every
 layer; it goes up on M2 (and less on M3), so that the global route moves
-wires up and leaves M2 to the pin vias. This is judged at global route by
-M2's usage before another detailed route. The route stage is then bounded
+wires up and leaves M2 to the pin vias. A first global route from the
+tree's database with adjustments of 0.5 on M2 and 0.3 on M3 (0.25 above),
+outside the flow and before repair, gave no overflow, and took M2's demand
+from 522,026 to 411,752 (route-2's last table against this first one)::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              796824        411752           51.67%             0 /  0 /  0
+    M3             1469645        549664           37.40%             0 /  0 /  0
+    M4             1261931        395867           31.37%             0 /  0 /  0
+    M5             1212524        141704           11.69%             0 /  0 /  0
+    M6              910645        246646           27.08%             0 /  0 /  0
+    M7              919643         17350            1.89%             0 /  0 /  0
+    Total          6571212       1762983           26.83%             0 /  0 /  0
+
+Wire length rose from 1.27 m to 1.30 m. These adjustments are now in
+``flow/global_route.tcl``; the whole stage with its repairs, and the
+detailed route after it, have not run with them. The route stage is now bounded
 at ``-droute_end_iter 0``, and the ECO stage, whose router keeps the saved
 wires and repairs their violations, takes the later iterations.
 
