@@ -3,7 +3,8 @@ Runs
 
 One row per run that decided something. Timing is setup at the slow corner
 (SS, 0.63 V, 100 C) with 5% derate and 27 ps uncertainty. Each run has its
-record beside this file.
+record beside this file. ``signoff.csv`` holds the sign-off command's main
+figures and is written by ``signoff run --record``.
 
 .. list-table::
    :header-rows: 1
@@ -158,3 +159,13 @@ record beside this file.
      - 55,748 router markers after the first iteration (61% on M2)
      - 174,819 placed
      - 
+   * - ``route-4``
+     - 39ad550, flow 2fe434d
+     - global route with M2 kept free, first router iteration, GDS and views without the ECO stage, every sign-off check once (in groups)
+     - -21.4 (SS, extracted)
+     - -0.604
+     - -3.9 SS, -9.9 FF; -48.6 in shift
+     - 0
+     - 49,050 router markers after the first iteration; 824 DRC markers on 123 of 612 windows; 2,246 LVS shorts
+     - 167,491 in the final netlist (taps and fillers aside)
+     - 24,908 cells, 57,816 die

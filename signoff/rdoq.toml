@@ -65,9 +65,11 @@ scheme = "synchroniser"
 from = ["u_rate_table.commit_ack*"]
 reason = "commit acknowledge of the four-phase handshake, from clk back into ring_clk"
 
+# The last shadow bit also drives ring_out, and the netlist names its flop
+# after that port.
 [[crossing]]
 scheme = "qualified"
-from = ["u_rate_ring.shadow*"]
+from = ["u_rate_ring.shadow*", "u_rate_ring.ring_out"]
 reason = "the shadow table holds still while a commit is pending, and the pending table loads only on the synchronised request"
 
 [[crossing]]

@@ -1,0 +1,10 @@
+name,figure,value
+rdoq,aspect_ratio,2.203
+rdoq,bench_latency_cycles,1088
+rdoq,bench_latency_l0_cycles,64
+rdoq,bench_tu_cycles,1026
+rdoq,cell_area_um2,24908.2
+rdoq,core_area_um2,55592.6
+rdoq,die_area_um2,57815.5
+rdoq,power_mw,145.326
+rdoq,synth_cells,156772

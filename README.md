@@ -10,35 +10,44 @@ nine SRAM macros.
 The design is described in `doc/spec.rst` and its ports in
 `doc/interface.rst`.
 
-![Placed layout of run place-3: cells coloured by unit (lanes red, orange and
-olive, backtrace blue, rate table green, sequencer purple, east skid cyan),
-other cells grey, SRAM macros dark grey](runs/place.png)
+![Routed layout of run route-4, the first router iteration with its
+violations: signal wires on M4 (blue), M5 (orange), M6 (green) and M7
+(purple) over the cells, SRAM macros dark grey](runs/route.png)
 
 ## Targets and measured results
 
-The design is not signed off. No detailed route has finished yet, so timing
-below is from placement, the clock tree or the global route, never from
-extracted parasitics.
+The design is not signed off. The only GDS so far (`route-4`) is the first
+iteration of the detailed router as it stands, with its violations, because
+the ECO stage that repairs them has not run on this design. Timing below is
+from that database's extracted parasitics unless a row says otherwise.
+Figures of the sign-off command come from its groups, each run on its own
+(`runs/route-4.rst`).
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| TU interval, 32x32 back to back | at most 1,040 cycles | 1,026 | `bench-3` (39ad550) |
-| latency, 32x32, last input to first output | at most 2,150 cycles | 1,088 | `bench-3` (39ad550) |
+| TU interval, 32x32 back to back | at most 1,040 cycles | 1,026 | `bench-3` (39ad550), again in `route-4` |
+| latency, 32x32, last input to first output | at most 2,150 cycles | 1,088 | `bench-3` (39ad550), again in `route-4` |
 | latency constant per TU size | L(N) = N + L0 | L0 = 64 in every run | `bench-3` (39ad550) |
-| bit-exact against the model | all runs | 11 of 11 runs | `bench-3` (39ad550) |
+| bit-exact against the model | all runs | 11 of 11 runs on RTL; the bench passes on the synthesized and final netlists (gatesim) | `bench-3` (39ad550); `route-4` |
 | coverage | 90% lines and branches | 99.2% lines, 98.4% branches | `bench-3` (39ad550) |
-| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 13 of 20 (pending) | `bench-3` (39ad550) |
-| setup at SS 0.63 V 100 C, 5% OCV, 27 ps | 909 ps period | WNS -2.8 ps after placement, ideal clocks | `place-3` (39ad550, flow 8ab66a0) |
-| cells | 48,000 planned, 96,000 ceiling, size bar 144,000 logic cells | 157,333 (148,460 logic cells) | `synth-3` (39ad550) |
-| aspect ratio | 2.15 to 2.25 | 2.203 | `place-3` |
-| starting utilization | 52% | 52.0% (58% placed) | `place-3` |
-| SLVT share | at most 35% | 0% after placement | `place-3` |
-| setup and hold after the clock tree, placement parasitics | 909 ps; hold at FF | setup -0.3 ps at SS, hold +10.0 ps SS and +0.9 ps FF | `cts-3` (39ad550) |
-| clock skew of `clk` flops | small | 100.3 ps spread at SS, 68.2 ps at FF | `cts-3` (39ad550) |
-| global route | no overflow, signals on M2 to M7 | 0 overflow, 24.3% usage, 1.27 m | `route-2` (39ad550) |
-| setup and hold at global route | 909 ps; hold at FF | setup -2.1 ps at SS, hold +6.7 ps SS and -11.3 ps FF | `route-2` (39ad550) |
-| detailed route | no violation | 55,748 router markers after the first iteration (61% on M2), not finished | `route-3` (39ad550, flow fe61780) |
-| DRC, LVS, IR drop, power, extracted timing | as in `signoff/rdoq.limits.toml` | not run (no routed database yet) | |
+| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 13 of 20 (pending) | `bench-3` (39ad550), control again at 2fe434d |
+| cells | 48,000 planned, 96,000 ceiling, size bar 144,000 logic cells | 157,333 (148,460 logic cells) synthesized; 167,482 cells in the final netlist | `synth-3` (39ad550); `route-4` |
+| aspect ratio | 2.15 to 2.25 | 2.203 | `route-4` |
+| starting utilization | 52% | 52.0% (60.4% final) | `route-4` |
+| SLVT share | at most 35% | 0.80% of cells (1,342) | `route-4` |
+| global route | no overflow, signals on M2 to M7 | 0 overflow, 26.9% usage (M2 51.7%), 1.30 m | `route-4` (39ad550, flow 2fe434d) |
+| setup at SS 0.63 V 100 C, 5% OCV, 27 ps | 909 ps period | WNS -21.4 ps, 92 endpoints, TNS -0.60 ns (at global route -17.2 ps) | `route-4` |
+| hold at SS, TT and FF | no miss | func: -3.9 ps SS, -4.5 ps TT, -9.9 ps FF (124 endpoints); shift: -48.6 ps from `rst_n` | `route-4` |
+| slew, capacitance, fanout | Liberty and SDC limits | 34 pins over 0.32 ns at SS, worst 0.43 ns | `route-4` |
+| clock insertion and skew, `clk` | small | 375.5 to 714.8 ps at SS over every sink that OpenSTA lists (339.3 ps); 100.3 ps over the flops after the tree | `route-4`; `cts-3` |
+| stall net | one cycle, no exception | six copies, 221 loads; worst setup slack -10.5 ps (lane 1 copy, 47 loads) | `route-4` |
+| detailed route | no violation | 49,050 router markers after the first iteration (57% on M2); the repair iterations have not run | `route-4` |
+| DRC | the kit's deck, no class beyond a stock block's | 824 markers in 20 rules on 123 of 612 windows | `route-4` |
+| LVS | every pin on its net | 2,246 shorts | `route-4` |
+| static IR drop | 3% per rail | 0.85% VDD, 0.75% VSS | `route-4` |
+| power | reported | 145.3 mW at TT on the workload run (SRAMs 73.0 mW, clock 25.5 mW) | `route-4` |
+| scan shift through every chain | every chain shifts | 17 chains (16 of 1,658 or 1,659 flops, one of 645), 0 mismatches on the final netlist | `route-4` |
+| four-state run after reset | no unknown control output | 0 of 156 cycles | `route-4` |
 
 ## Status
 
@@ -61,8 +70,8 @@ Open:
 - Mutants. The control draw catches 13 of 20 against 14. The seven
   survivors change no port as far as the RTL was read, but the command's
   proof does not finish on this design (`doc/verification.rst`,
-  `signoff/pending`). A run of the mutants check alone at 606b534 gave the
-  same 13 of 20, with no survivor proved equivalent.
+  `signoff/pending`). Runs of the mutants check alone at 606b534 and 2fe434d
+  gave the same 13 of 20, with no survivor proved equivalent.
 - Detailed routing, GDS, hand-off views and a whole sign-off run. The
   clock tree and global route of the current RTL are done and repeat exactly
   (`runs/route-3.rst`). The first iteration of the detailed router takes
