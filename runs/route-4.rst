@@ -146,9 +146,12 @@ placement's figures in the same run, so it was run again with them.
    * - lvs
      - fail
      - 2,246 shorts, VDD and VSS among them
-   * - corners, parasitics
+   * - corners, parasitics, sdc, constrained, exceptions
      - pass
-     - one set of RC rules serves both corners
+     - one set of RC rules serves both corners; 16 exceptions over 2,576 endpoints
+   * - clocks
+     - fail
+     - clock slew at TT up to 151.6 ps against 60 ps on 114 pins; ``u_backtrace.win[0]`` 81.5 ps from the port registers' mean at SS (limit 45.5 ps)
    * - slack
      - fail
      - see below
@@ -191,12 +194,13 @@ The slack check's misses, every one on the extracted route:
    * - shift, FF, hold
      - -39.9
      - 126
-     - the same
+     - the same; ``ring_rst_n`` to ``u_ring_rst_sync.meta`` -21.7 ps
 
-In shift mode the reset synchronisers are bypassed and ``rst_n`` is timed as
-an input on ``clk`` with a minimum delay of 0. The flow repairs hold in func
-mode only, where ``rst_n`` has no hold check, so this path was never
-repaired. The DRC markers (M4 bends and spacing, V4 spacing), the LVS shorts
+In shift mode the reset synchronisers are bypassed and ``rst_n`` and
+``ring_rst_n`` are timed as inputs on their clocks with a minimum delay of 0.
+The flow repairs hold in func mode only, where the reset pins have no hold
+check, so these paths were never repaired. The other shift-mode misses are
+the func-mode paths into the flops' D pins, which the shift SDC times too. The DRC markers (M4 bends and spacing, V4 spacing), the LVS shorts
 and most of the hold misses belong to the unrepaired route.
 
 Project checks

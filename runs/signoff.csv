@@ -6,5 +6,12 @@ rdoq,bench_tu_cycles,1026
 rdoq,cell_area_um2,24908.2
 rdoq,core_area_um2,55592.6
 rdoq,die_area_um2,57815.5
+rdoq,excepted_endpoints,2576
+rdoq,exceptions,16
+rdoq,hold_slack_ns,-0.048606
+rdoq,max_delays_ns,0.909
+rdoq,period_ns,0.909
 rdoq,power_mw,145.326
+rdoq,setup_slack_ns,-0.021423
 rdoq,synth_cells,156772
+rdoq,timed_endpoints,111435

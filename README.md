@@ -40,6 +40,7 @@ Figures of the sign-off command come from its groups, each run on its own
 | hold at SS, TT and FF | no miss | func: -3.9 ps SS, -4.5 ps TT, -9.9 ps FF (124 endpoints); shift: -48.6 ps from `rst_n` | `route-4` |
 | slew, capacitance, fanout | Liberty and SDC limits | 34 pins over 0.32 ns at SS, worst 0.43 ns | `route-4` |
 | clock insertion and skew, `clk` | small | 375.5 to 714.8 ps at SS over every sink that OpenSTA lists (339.3 ps); 100.3 ps over the flops after the tree | `route-4`; `cts-3` |
+| clock edges and port-register skew | sign-off's limits | clock slew at TT up to 151.6 ps on 114 pins (limit 60 ps); one port register 81.5 ps from the mean at SS (limit 45.5 ps) | `route-4` |
 | stall net | one cycle, no exception | six copies, 221 loads; worst setup slack -10.5 ps (lane 1 copy, 47 loads) | `route-4` |
 | detailed route | no violation | 49,050 router markers after the first iteration (57% on M2); the repair iterations have not run | `route-4` |
 | DRC | the kit's deck, no class beyond a stock block's | 824 markers in 20 rules on 123 of 612 windows | `route-4` |
@@ -59,11 +60,27 @@ from a report, a review or a failing test.
 
 Closed: the specification and interface, the reference model and its cases,
 the full RTL at three lanes, the self-checking testbench (bit-exact, with the
-throughput and latency goals met), coverage, the four-state and scan-shift
-scripts, constraints for both modes, and the flow through placement.
+throughput and latency goals met, also on the synthesized and final
+netlists), coverage, the four-state and scan-shift scripts, constraints for
+both modes, the flow from synthesis to GDS and views, and the checks that
+passed on the first GDS: equivalence, RTL match, structure, crossings,
+placement, grid, macros, power, IR drop, corners, parasitics, SDC,
+constrained paths, exceptions and goals
+(`runs/route-4.rst`).
 
 Open:
 
+- Detailed routing. The GDS is the router's first iteration as it stands:
+  49,050 router markers, 824 DRC markers on the windows that the deck drew
+  and 2,246 LVS shorts (`signoff/pending`). The repair iterations belong to
+  the ECO stage, which routes incrementally but has not yet run on this
+  design. The first router iteration alone takes 72 minutes and 48 GB, the
+  whole memory of the machine with swap.
+- Timing on the extracted route: setup -21.4 ps at SS, func hold -9.9 ps at
+  FF, shift hold -48.6 ps from `rst_n` (the flow repairs hold in func mode
+  only), 34 slew misses, and clock slew and port-register skew over the
+  clocks check's limits. The ECO stage's repair has not run. The worst
+  paths have 57 to 83 ps of clock skew against them.
 - Cell count. The synthesized netlist is about three times the planned size,
   and 3% over the size check's bar of 144,000 logic cells
   (`signoff/pending`). The causes are in `runs/place-3.rst`.
@@ -72,16 +89,11 @@ Open:
   proof does not finish on this design (`doc/verification.rst`,
   `signoff/pending`). Runs of the mutants check alone at 606b534 and 2fe434d
   gave the same 13 of 20, with no survivor proved equivalent.
-- Detailed routing, GDS, hand-off views and a whole sign-off run. The
-  clock tree and global route of the current RTL are done and repeat exactly
-  (`runs/route-3.rst`). The first iteration of the detailed router takes
-  83 minutes and 48 GB, the whole memory of the machine with swap, and
-  leaves 55,748 markers, 61% of them on M2, where every pin via lands. The
-  next route moves global-route demand off M2, runs the first iteration in
-  the route stage, and leaves the repair iterations to the ECO stage, which
-  now routes incrementally but has not yet run on this design.
-- The placer does not keep the units in the plan's bands (see the picture);
-  no regions constrain them.
+- A single whole `signoff run`: every check has run once on the first GDS,
+  but in separate groups (`runs/route-4.rst`), and `make signoff` from a
+  clean checkout has not run.
+- The placer does not keep the units in the plan's bands (see
+  `runs/place.png`); no regions constrain them.
 - `NUM_LANES` = 2 is not built, because two lanes miss the locked throughput
   and latency limits.
 
