@@ -134,6 +134,9 @@ placement's figures in the same run, so it was run again with them.
    * - placement, grid, macros
      - pass
      - die 57,816 um2, core 55,593 um2, cells 24,908 um2, aspect 2.203
+   * - routing
+     - fail
+     - 28,634 rule markers in 36 rules (11,250 end-of-line keep-out on M2, 4,973 spacing on M3) and 3,563 shorted nets, on the whole die
    * - antenna
      - not applicable
      - the kit has no antenna rules

@@ -15,3 +15,4 @@ rdoq,power_mw,145.326
 rdoq,setup_slack_ns,-0.021423
 rdoq,synth_cells,156772
 rdoq,timed_endpoints,111435
+rdoq,wire_length_um,1.02496e+06

@@ -43,6 +43,7 @@ Figures of the sign-off command come from its groups, each run on its own
 | clock edges and port-register skew | sign-off's limits | clock slew at TT up to 151.6 ps on 114 pins (limit 60 ps); one port register 81.5 ps from the mean at SS (limit 45.5 ps) | `route-4` |
 | stall net | one cycle, no exception | six copies, 221 loads; worst setup slack -10.5 ps (lane 1 copy, 47 loads) | `route-4` |
 | detailed route | no violation | 49,050 router markers after the first iteration (57% on M2); the repair iterations have not run | `route-4` |
+| routing rules | the technology LEF's rules, no open or short | 28,634 rule markers and 3,563 shorted nets | `route-4` |
 | DRC | the kit's deck, no class beyond a stock block's | 824 markers in 20 rules on 123 of 612 windows | `route-4` |
 | LVS | every pin on its net | 2,246 shorts | `route-4` |
 | static IR drop | 3% per rail | 0.85% VDD, 0.75% VSS | `route-4` |
@@ -71,8 +72,9 @@ constrained paths, exceptions and goals
 Open:
 
 - Detailed routing. The GDS is the router's first iteration as it stands:
-  49,050 router markers, 824 DRC markers on the windows that the deck drew
-  and 2,246 LVS shorts (`signoff/pending`). The repair iterations belong to
+  49,050 router markers, 28,634 markers and 3,563 shorted nets in the
+  routing check, 824 DRC markers on the windows that the deck drew and 2,246
+  LVS shorts (`signoff/pending`). The repair iterations belong to
   the ECO stage, which routes incrementally but has not yet run on this
   design. The first router iteration alone takes 72 minutes and 48 GB, the
   whole memory of the machine with swap.
