@@ -199,6 +199,10 @@ The slack check's misses, every one on the extracted route:
      - 126
      - the same; ``ring_rst_n`` to ``u_ring_rst_sync.meta`` -21.7 ps
 
+Setup passes at TT and FF in func mode (+158 ps and +211 ps) and at every
+corner in shift mode; output setup and hold, pulse width and minimum period
+pass everywhere.
+
 In shift mode the reset synchronisers are bypassed and ``rst_n`` and
 ``ring_rst_n`` are timed as inputs on their clocks with a minimum delay of 0.
 The flow repairs hold in func mode only, where the reset pins have no hold
