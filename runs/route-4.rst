@@ -241,8 +241,18 @@ measured figures:
 
 The clock figures are OpenSTA's latency over every sink that it lists for
 ``clk``. After the tree (``cts-3``) the flops alone spread over 100 ps at SS
-(497 to 597 ps) and the SRAM clock pins came at 415 to 461 ps; which sinks give the wider range
-on the routed database has not been traced.
+(497 to 597 ps) and the SRAM clock pins came at 415 to 461 ps. On the routed
+database (an OpenROAD session outside the flow on ``7_route.odb`` and its
+SPEF at SS, reading the arrival at every clock pin of a cell or SRAM),
+26,459 clock pins arrive between 500 and 600 ps; the 26,533 flops on
+``clk`` are most of the pins read. The latest sinks are 15 flops of the
+sequencer's descriptor (``u_seq.desc``) at 711 to 715 ps, 65 ps after the
+next ones (lane 2's held coefficients at 646 ps); the clocks check's worst
+clock slew is on the same register (``u_seq.desc[17]``), so one leaf of the
+sequencer's tree is slow on this route. About 250 pins, among
+them those of the clock gates and SRAMs, arrive between 300 and 475 ps;
+which ones they are was not listed. Why that leaf is slow (its route, or a
+short on it) has not been traced.
 
 Fixes planned
 -------------

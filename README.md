@@ -21,7 +21,8 @@ iteration of the detailed router as it stands, with its violations, because
 the ECO stage that repairs them has not run on this design. Timing below is
 from that database's extracted parasitics unless a row says otherwise.
 Figures of the sign-off command come from its groups, each run on its own
-(`runs/route-4.rst`).
+(`runs/route-4.rst`). Run `route-4` is the RTL of 39ad550 with the flow of
+2fe434d.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
@@ -39,7 +40,7 @@ Figures of the sign-off command come from its groups, each run on its own
 | setup at SS 0.63 V 100 C, 5% OCV, 27 ps | 909 ps period | WNS -21.4 ps, 92 endpoints, TNS -0.60 ns (at global route -17.2 ps) | `route-4` |
 | hold at SS, TT and FF | no miss | func: -3.9 ps SS, -4.5 ps TT, -9.9 ps FF (124 endpoints); shift: -48.6 ps from `rst_n` | `route-4` |
 | slew, capacitance, fanout | Liberty and SDC limits | 34 pins over 0.32 ns at SS, worst 0.43 ns | `route-4` |
-| clock insertion and skew, `clk` | small | 375.5 to 714.8 ps at SS over every sink that OpenSTA lists (339.3 ps); 100.3 ps over the flops after the tree | `route-4`; `cts-3` |
+| clock insertion and skew, `clk` | small | 375.5 to 714.8 ps at SS over every sink that OpenSTA lists (339.3 ps), the latest 15 flops on one slow leaf of the sequencer; 100.3 ps over the flops after the tree | `route-4`; `cts-3` |
 | clock edges and port-register skew | sign-off's limits | clock slew at TT up to 151.6 ps on 114 pins (limit 60 ps); one port register 81.5 ps from the mean at SS (limit 45.5 ps) | `route-4` |
 | stall net | one cycle, no exception | six copies, 221 loads; worst setup slack -10.5 ps (lane 1 copy, 47 loads) | `route-4` |
 | detailed route | no violation | 49,050 router markers after the first iteration (57% on M2); the repair iterations have not run | `route-4` |
