@@ -252,7 +252,10 @@ clock slew is on the same register (``u_seq.desc[17]``), so one leaf of the
 sequencer's tree is slow on this route. About 250 pins, among
 them those of the clock gates and SRAMs, arrive between 300 and 475 ps;
 which ones they are was not listed. Why that leaf is slow (its route, or a
-short on it) has not been traced.
+short on it) has not been traced. Clock nets are not spared by the route's
+faults: 1,994 of the routing check's short markers name a clock net, the
+root net ``clknet_0_clk`` among them, and the sequencer's descriptor and
+lookup clock nets carry spacing markers.
 
 Fixes planned
 -------------
