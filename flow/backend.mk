@@ -1,8 +1,11 @@
 # rdoq layout flow from the placed database to GDS and the hand-off views
 
 # The thread count is pinned, so that repair and routing give the same
-# result on any machine.
-BACKEND_OPENROAD = openroad -no_init -no_splash -exit -threads 8
+# result on any machine. The detailed router gets more threads, since it
+# takes most of the flow's time.
+BACKEND_THREADS = 8
+ROUTE_THREADS = 14
+BACKEND_OPENROAD = openroad -no_init -no_splash -exit -threads
 BACKEND_TCL = flow/backend.tcl flow/kit.tcl flow/config.mk constraints/func.sdc
 
 .PHONY: cts grt route eco finish views signoff FORCE
@@ -24,12 +27,12 @@ define digest
 endef
 
 # A stage's .done file is a copy of the digest that it was last built from.
-# $(call stage,SCRIPT,LOG[,ENVIRONMENT])
+# $(call stage,SCRIPT,LOG[,ENVIRONMENT[,THREADS]])
 define stage
 	@if cmp -s $< $@; then touch $@; else \
 	  mkdir -p $(BUILD)/logs && \
-	  echo "$(3) $(BACKEND_OPENROAD) -log $(BUILD)/logs/$(2).log flow/$(1).tcl" && \
-	  $(3) $(BACKEND_OPENROAD) -log $(BUILD)/logs/$(2).log flow/$(1).tcl && \
+	  echo "$(3) $(BACKEND_OPENROAD) $(or $(4),$(BACKEND_THREADS)) -log $(BUILD)/logs/$(2).log flow/$(1).tcl" && \
+	  $(3) $(BACKEND_OPENROAD) $(or $(4),$(BACKEND_THREADS)) -log $(BUILD)/logs/$(2).log flow/$(1).tcl && \
 	  cp $< $@; fi
 endef
 
@@ -46,12 +49,12 @@ $(BUILD)/7_1_grt.done: $(BUILD)/7_1_grt.inputs
 $(BUILD)/7_route.inputs: $(BUILD)/7_1_grt.done FORCE
 	$(call digest,$(BUILD)/7_1_grt.odb flow/route.tcl $(BACKEND_TCL))
 $(BUILD)/7_route.done: $(BUILD)/7_route.inputs
-	$(call stage,route,route)
+	$(call stage,route,route,,$(ROUTE_THREADS))
 
 $(BUILD)/8_eco.inputs: $(BUILD)/7_route.done FORCE
 	$(call digest,$(BUILD)/7_route.odb $(BUILD)/7_route.spef flow/eco.tcl $(BACKEND_TCL))
 $(BUILD)/8_eco.done: $(BUILD)/8_eco.inputs
-	$(call stage,eco,eco)
+	$(call stage,eco,eco,,$(ROUTE_THREADS))
 
 # ECO=0 finishes the routed database as it stands, without the ECO stage,
 # for a first look at the GDS and the sign-off checks of a fresh route.
