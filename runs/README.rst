@@ -169,3 +169,13 @@ figures and is written by ``signoff run --record``.
      - 49,050 router markers after the first iteration; 824 DRC markers on 123 of 612 windows; 2,246 LVS shorts
      - 167,491 in the final netlist (taps and fillers aside)
      - 24,908 cells, 57,816 die
+   * - ``eco-1``
+     - 39ad550, flow 2a91647 (ECO stage with the reset delay cells)
+     - ECO repair on ``route-4``'s parasitics; incremental router stopped by DRT-1231 in two rounds, run stopped in the third; nothing saved
+     - +1.0 (SS, resizer's estimate)
+     - 0
+     - +4.0 (resizer's estimate)
+     - 0 (incremental)
+     - not routed
+     - 757 cells new or resized
+     - 
