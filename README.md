@@ -17,12 +17,14 @@ violations: signal wires on M4 (blue), M5 (orange), M6 (green) and M7
 ## Targets and measured results
 
 The design is not signed off. The only GDS so far (`route-4`) is the first
-iteration of the detailed router as it stands, with its violations, because
-the ECO stage that repairs them has not run on this design. Timing below is
-from that database's extracted parasitics unless a row says otherwise.
-Figures of the sign-off command come from its groups, each run on its own
-(`runs/route-4.rst`). Run `route-4` is the RTL of 39ad550 with the flow of
-2fe434d.
+iteration of the detailed router as it stands, with its violations. Timing
+below is from that database's extracted parasitics unless a row says
+otherwise. Figures of the sign-off command come from its groups, each run on
+its own (`runs/route-4.rst`). Run `route-4` is the RTL of 39ad550 with the
+flow of 2fe434d. The ECO stage's repair was tried on it (`runs/eco-1.rst`)
+but its incremental router could not finish, so the router's repair
+iterations moved into the route stage, whose new run (`route-5`) is
+recorded in `runs/README.rst`.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
@@ -31,7 +33,7 @@ Figures of the sign-off command come from its groups, each run on its own
 | latency constant per TU size | L(N) = N + L0 | L0 = 64 in every run | `bench-3` (39ad550) |
 | bit-exact against the model | all runs | 11 of 11 runs on RTL; the bench passes on the synthesized and final netlists (gatesim) | `bench-3` (39ad550); `route-4` |
 | coverage | 90% lines and branches | 99.2% lines, 98.4% branches | `bench-3` (39ad550) |
-| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 13 of 20 (pending) | `bench-3` (39ad550), control again at 2fe434d |
+| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 13 of 20 (pending) | `bench-3` (39ad550), control again at 2fe434d and ca76fc4 |
 | cells | 48,000 planned, 96,000 ceiling, size bar 144,000 logic cells | 157,333 (148,460 logic cells) synthesized; 167,482 cells in the final netlist | `synth-3` (39ad550); `route-4` |
 | aspect ratio | 2.15 to 2.25 | 2.203 | `route-4` |
 | starting utilization | 52% | 52.0% (60.4% final) | `route-4` |
@@ -43,7 +45,7 @@ Figures of the sign-off command come from its groups, each run on its own
 | clock insertion and skew, `clk` | small | 375.5 to 714.8 ps at SS over every sink that OpenSTA lists (339.3 ps), the latest 15 flops on one slow leaf of the sequencer; 100.3 ps over the flops after the tree | `route-4`; `cts-3` |
 | clock edges and port-register skew | sign-off's limits | clock slew at TT up to 151.6 ps on 114 pins (limit 60 ps); one port register 81.5 ps from the mean at SS (limit 45.5 ps) | `route-4` |
 | stall net | one cycle, no exception | six copies, 221 loads; worst setup slack -10.5 ps (lane 1 copy, 47 loads) | `route-4` |
-| detailed route | no violation | 49,050 router markers after the first iteration (57% on M2); the repair iterations have not run | `route-4` |
+| detailed route | no violation | 49,050 router markers after the first iteration (57% on M2); the repair iterations have not run on a saved database | `route-4`; `route-5` running |
 | routing rules | the technology LEF's rules, no open or short | 28,634 rule markers and 3,563 shorted nets | `route-4` |
 | DRC | the kit's deck, no class beyond a stock block's | 824 markers in 20 rules on 123 of 612 windows | `route-4` |
 | LVS | every pin on its net | 2,246 shorts | `route-4` |
@@ -75,23 +77,30 @@ Open:
 - Detailed routing. The GDS is the router's first iteration as it stands:
   49,050 router markers, 28,634 markers and 3,563 shorted nets in the
   routing check, 824 DRC markers on the windows that the deck drew and 2,246
-  LVS shorts (`signoff/pending`). The repair iterations belong to
-  the ECO stage, which routes incrementally but has not yet run on this
-  design. The first router iteration alone takes 72 minutes and 48 GB, the
-  whole memory of the machine with swap.
+  LVS shorts (`signoff/pending`). The ECO stage's incremental router stopped
+  on DRT-1231 in every round and would spend three hours before its first
+  repair iteration (`runs/eco-1.rst`), so the route stage now runs the
+  repair iterations itself, up to iteration 16, at 14 threads. Each of its
+  first three iterations rips up the whole die (45 minutes for iteration 0,
+  over an hour for iteration 1 with the machine's memory full), so the stage
+  takes most of a session.
 - Timing on the extracted route: setup -21.4 ps at SS, func hold -9.9 ps at
   FF, shift hold -48.6 ps from `rst_n` (the flow repairs hold in func mode
   only), 34 slew misses, and clock slew and port-register skew over the
-  clocks check's limits. The ECO stage's repair has not run. The worst
-  paths have 57 to 83 ps of clock skew against them.
+  clocks check's limits. The ECO stage's repair reached +1.0 ps setup and
+  +4.0 ps hold on the resizer's estimate but was not routed. The route stage
+  now puts delay cells ahead of the reset synchronisers for shift-mode hold.
+  The worst paths have 57 to 83 ps of clock skew against them, and the
+  clock stage's 40 um wire repair leaves one port register behind four
+  buffers (`runs/eco-1.rst`).
 - Cell count. The synthesized netlist is about three times the planned size,
   and 3% over the size check's bar of 144,000 logic cells
   (`signoff/pending`). The causes are in `runs/place-3.rst`.
 - Mutants. The control draw catches 13 of 20 against 14. The seven
   survivors change no port as far as the RTL was read, but the command's
   proof does not finish on this design (`doc/verification.rst`,
-  `signoff/pending`). Runs of the mutants check alone at 606b534 and 2fe434d
-  gave the same 13 of 20, with no survivor proved equivalent.
+  `signoff/pending`). Runs of the mutants check alone at 606b534, 2fe434d
+  and ca76fc4 gave the same 13 of 20, with no survivor proved equivalent.
 - A single whole `signoff run`: every check has run once on the first GDS,
   but in separate groups (`runs/route-4.rst`), and `make signoff` from a
   clean checkout has not run.
