@@ -179,3 +179,13 @@ figures and is written by ``signoff run --record``.
      - not routed
      - 757 cells new or resized
      - 
+   * - ``route-5``
+     - 39ad550, flow 2a91647
+     - route stage with reset delay cells and repair iterations at 14 threads; stopped after iteration 1 by the report path (ODB-0269), nothing saved
+     - 
+     - 
+     - 
+     - 0
+     - 49,066 router markers after iteration 0, 6,834 after iteration 1 (278 shorts)
+     - 
+     - 

@@ -22,9 +22,11 @@ below is from that database's extracted parasitics unless a row says
 otherwise. Figures of the sign-off command come from its groups, each run on
 its own (`runs/route-4.rst`). Run `route-4` is the RTL of 39ad550 with the
 flow of 2fe434d. The ECO stage's repair was tried on it (`runs/eco-1.rst`)
-but its incremental router could not finish, so the router's repair
-iterations moved into the route stage, whose new run (`route-5`) is
-recorded in `runs/README.rst`.
+but its incremental router could not finish, so the router's iterations
+moved into the route stage. Its run `route-5` stopped on a script fault after
+the second iteration, which had brought the router's markers from 49,066
+to 6,834 (`runs/route-5.rst`). Run `route-6`, the same stage ending after
+that iteration, is recorded in `runs/README.rst` when it ends.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
@@ -45,7 +47,7 @@ recorded in `runs/README.rst`.
 | clock insertion and skew, `clk` | small | 375.5 to 714.8 ps at SS over every sink that OpenSTA lists (339.3 ps), the latest 15 flops on one slow leaf of the sequencer; 100.3 ps over the flops after the tree | `route-4`; `cts-3` |
 | clock edges and port-register skew | sign-off's limits | clock slew at TT up to 151.6 ps on 114 pins (limit 60 ps); one port register 81.5 ps from the mean at SS (limit 45.5 ps) | `route-4` |
 | stall net | one cycle, no exception | six copies, 221 loads; worst setup slack -10.5 ps (lane 1 copy, 47 loads) | `route-4` |
-| detailed route | no violation | 49,050 router markers after the first iteration (57% on M2); the repair iterations have not run on a saved database | `route-4`; `route-5` running |
+| detailed route | no violation | 49,050 router markers after the first iteration (57% on M2); 6,834 after the second (278 shorts), not saved | `route-4`; `route-5` |
 | routing rules | the technology LEF's rules, no open or short | 28,634 rule markers and 3,563 shorted nets | `route-4` |
 | DRC | the kit's deck, no class beyond a stock block's | 824 markers in 20 rules on 123 of 612 windows | `route-4` |
 | LVS | every pin on its net | 2,246 shorts | `route-4` |
@@ -80,10 +82,11 @@ Open:
   LVS shorts (`signoff/pending`). The ECO stage's incremental router stopped
   on DRT-1231 in every round and would spend three hours before its first
   repair iteration (`runs/eco-1.rst`), so the route stage now runs the
-  repair iterations itself, up to iteration 16, at 14 threads. Each of its
-  first three iterations rips up the whole die (45 minutes for iteration 0,
-  over an hour for iteration 1 with the machine's memory full), so the stage
-  takes most of a session.
+  router's iterations itself, at 14 threads. Each of the first three rips up
+  the whole die (45 minutes for iteration 0 and 73 for iteration 1, which
+  left 6,834 markers, in `route-5`), so with the repair iterations up to 16
+  the stage would run about five hours. For now it ends after iteration 1
+  (`route-6`); the repair iterations need a session of their own.
 - Timing on the extracted route: setup -21.4 ps at SS, func hold -9.9 ps at
   FF, shift hold -48.6 ps from `rst_n` (the flow repairs hold in func mode
   only), 34 slew misses, and clock slew and port-register skew over the
