@@ -54,7 +54,7 @@ $(BUILD)/7_route.done: $(BUILD)/7_route.inputs
 $(BUILD)/8_eco.inputs: $(BUILD)/7_route.done FORCE
 	$(call digest,$(BUILD)/7_route.odb $(BUILD)/7_route.spef flow/eco.tcl $(BACKEND_TCL))
 $(BUILD)/8_eco.done: $(BUILD)/8_eco.inputs
-	$(call stage,eco,eco,,$(ROUTE_THREADS))
+	$(call stage,eco,eco)
 
 # ECO=0 finishes the routed database as it stands, without the ECO stage,
 # for a first look at the GDS and the sign-off checks of a fresh route.

@@ -80,10 +80,56 @@ proc clock_arrival {pin corner {clock clk}} {
   return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2 * 1e12}]
 }
 
-# Insertion delay and skew over the flops of each clock, and over the SRAMs
+# Clock pins of the flops that take or drive the data ports. Sign-off holds
+# their arrivals within 5% of the period of their mean, at every corner.
+proc port_register_pins {} {
+  set inputs {}
+  set outputs {}
+  foreach port [all_inputs] {
+    if {[regexp {^(in_|ring_in|ring_shift|ring_commit)} [get_name $port]]} {
+      lappend inputs $port
+    }
+  }
+  foreach port [all_outputs] {
+    if {[regexp {^(in_|out_|ring_out|err_)} [get_name $port]]} {
+      lappend outputs $port
+    }
+  }
+  set flops {}
+  set cells [concat [get_fanout -from $inputs -endpoints_only -flat -only_cells] \
+    [get_fanin -to $outputs -startpoints_only -flat -only_cells]]
+  foreach instance $cells {
+    if {[string match *DF* [get_property $instance ref_name]]} {
+      dict set flops [get_full_name $instance] 1
+    }
+  }
+  set pins {}
+  foreach flop [dict keys $flops] {
+    lappend pins [get_pins $flop/CLK]
+  }
+  return $pins
+}
+
+# Insertion delay and skew over the flops of each clock, over the SRAMs, and
+# over the port registers, with the port register farthest from their mean
 proc report_clock_tree {file} {
   sta::worst_slack_cmd max
+  set port_pins [port_register_pins]
   set channel [open $file w]
+  foreach clock {clk ring_clk} {
+    foreach corner {ss ff} {
+      set arrivals {}
+      foreach pin $port_pins {
+        if {[catch {clock_arrival $pin $corner $clock} arrival]} continue
+        lappend arrivals [list $arrival [get_full_name $pin]]
+      }
+      if {![llength $arrivals]} continue
+      set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals {lindex $entry 0}]] / [llength $arrivals]}]
+      set worst [lindex [lsort -real -decreasing -index 0 [lmap entry $arrivals {list [expr {abs([lindex $entry 0] - $mean)}] [lindex $entry 1]}]] 0]
+      puts $channel [format "port registers %s %s: %d, mean %.1f ps, farthest %.1f ps from it at %s" \
+        $clock $corner [llength $arrivals] $mean {*}$worst]
+    }
+  }
   puts $channel "clock corner sinks kind min_ps mean_ps max_ps spread_ps"
   foreach clock {clk ring_clk} {
     foreach corner {ss ff} {
@@ -132,18 +178,6 @@ proc global_route_clean {report args} {
   puts "global route: no overflow"
 }
 
-# Detailed routing must end with no violation and no open net.
-proc check_routing {} {
-  set violations [drt::detailed_route_num_drvs]
-  puts "detailed route: $violations violations"
-  if {$violations} {
-    error "detailed route leaves $violations violations"
-  }
-  if {![design_is_routed]} {
-    error "detailed route leaves unrouted nets"
-  }
-}
-
 # Parasitics from the routed wires, one set read at both corners. The
 # database must be written before this, since extraction drops the router's
 # patches.
@@ -161,8 +195,8 @@ proc extract_corner_parasitics {spef} {
 # for several buffers on the scan paths. The hold margin is 4 ps over the
 # 8 ps uncertainty: with 10 ps, the repair of run cts-2 added about 10,000
 # delay cells, nearly all on scan-in pins within a few ps of their limit.
-proc repair_both_corners {} {
-  repair_timing -setup -setup_margin 0 -repair_tns 100
+proc repair_both_corners {{setup_margin 0}} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_L]
   unset_dont_use $delay_cells
   repair_timing -hold -hold_margin 4

@@ -55,9 +55,12 @@ estimate_parasitics -placement
 # The tree builder leaves the flops of the clock gates far apart at SS:
 # gates with small subtrees end up later than those with deep ones, and a
 # gate whose flops are spread wide has leaves far apart too. Every leaf
-# whose flops arrive well before the latest tenth of all flops gets delay
+# whose flops arrive well before the latest 0.5% of all flops gets delay
 # cells on its clock input. This narrows the skew that setup paths and port
-# registers see.
+# registers see. Aimed at the latest tenth instead, the trim left a spread of
+# 100 ps at SS, nearly all of it in the late tail, and the worst routed setup
+# paths had 57 to 83 ps of skew against them (runs cts-3, route-4). At 0.5%
+# the spread was 68 ps, for 1,466 more delay cells (run cts-4).
 
 # Leaves: every net of the clk tree that drives flops, with its driver, the
 # flops, and whether the net drives flops alone. A delay on the driver of a
@@ -160,7 +163,7 @@ foreach {net entry} $points {
   }
 }
 set arrivals [lsort -real $arrivals]
-set trim_target [lindex $arrivals [expr {int(0.9 * [llength $arrivals])}]]
+set trim_target [lindex $arrivals [expr {int(0.995 * [llength $arrivals])}]]
 puts [format "clock trim: flops from %.1f to %.1f ps at SS, target %.1f ps" [lindex $arrivals 0] [lindex $arrivals end] $trim_target]
 
 # Two rounds: cells chosen from the table, then a correction from the

@@ -25,11 +25,23 @@ global_route -start_incremental
 detailed_placement
 global_route_clean $reports/grt_congestion_design.rpt -end_incremental
 
+# Setup is repaired with 10 ps in hand. In run route-4 the repair met every
+# endpoint, and the legalisation and incremental route after it then lost
+# 17 ps, and detailed routing 4 more.
 estimate_parasitics -global_routing
-repair_both_corners
+repair_both_corners 10
 global_route -start_incremental
 detailed_placement
 global_route_clean $reports/grt_congestion_timing.rpt -end_incremental
+
+# A second round on the new global route takes what the first one's
+# legalisation and rerouting cost (FF hold was left at -7.4 ps in route-4).
+estimate_parasitics -global_routing
+report_corner_slack $reports/grt_slack_round1.txt
+repair_both_corners
+global_route -start_incremental
+detailed_placement
+global_route_clean $reports/grt_congestion_timing2.rpt -end_incremental
 
 check_placement -verbose
 global_connect

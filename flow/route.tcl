@@ -100,3 +100,5 @@ extract_corner_parasitics $build/7_route.spef
 report_corner_slack $reports/drt_slack.txt
 report_checks -path_delay max -group_path_count 5 -digits 1 > $reports/drt_paths.txt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/drt_hold_paths.txt
+report_clock_tree $reports/drt_clock_tree.txt
+report_clock_pin_slew $reports/drt_clock_slew.txt
