@@ -4,6 +4,7 @@ source flow/backend.tcl
 load_clocked_stage 7_route.odb
 set block [ord::get_db_block]
 set reports $build/reports
+file mkdir $reports
 
 # Parasitics of the route stage
 # The swaps below change no wire, so the route stage's extraction stays valid
@@ -26,8 +27,22 @@ foreach inst [$block getInsts] {
 # place, pins and wires. The incremental router of run eco-1 stopped on
 # DRT-1231 in every round and spent half an hour per round, so buffering and
 # sizing, which need new wires, are left out here.
+# The clock tree is left alone: without dont_touch the swap also took 14
+# clock buffers to SLVT, root and leaves, and the skew that followed cost
+# 14 ps of setup and 4 ps of FF hold in a trial on the clock stage's database.
+set clock_cells {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend clock_cells [get_cells [[$iterm getInst] getName]]
+    }
+  }
+}
+set_dont_touch $clock_cells
 repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap \
   -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
+unset_dont_touch $clock_cells
 
 # Every cell must still be where it was, and a swapped cell must have the
 # outline and pins of the cell that it replaced.
