@@ -52,7 +52,7 @@ $(BUILD)/7_route.done: $(BUILD)/7_route.inputs
 	$(call stage,route,route,,$(ROUTE_THREADS))
 
 $(BUILD)/8_eco.inputs: $(BUILD)/7_route.done FORCE
-	$(call digest,$(BUILD)/7_route.odb $(BUILD)/7_route.spef flow/eco.tcl $(BACKEND_TCL))
+	$(call digest,$(BUILD)/7_route.odb $(BUILD)/7_route.spef flow/eco.tcl flow/rvt.tcl $(BACKEND_TCL))
 $(BUILD)/8_eco.done: $(BUILD)/8_eco.inputs
 	$(call stage,eco,eco)
 
@@ -66,19 +66,19 @@ FINISH_FROM = 8_eco
 endif
 
 $(BUILD)/final.inputs: $(BUILD)/$(FINISH_FROM).done FORCE
-	$(call digest,$(BUILD)/$(FINISH_FROM).odb flow/finish.tcl flow/stream.py flow/kit.tcl flow/config.mk)
+	$(call digest,$(BUILD)/$(FINISH_FROM).odb flow/finish.tcl flow/rvt.tcl flow/stream.py flow/kit.tcl flow/config.mk)
 $(BUILD)/final.done: $(BUILD)/final.inputs
 	$(call stage,finish,finish,FINISH_FROM=$(FINISH_FROM))
 
 # Hand-off views: abstract, netlist, parasitics and constraints first, then
 # the Liberty of each corner in a session of its own
 $(BUILD)/views/common.inputs: $(BUILD)/final.done FORCE
-	$(call digest,$(BUILD)/final.odb flow/views.tcl $(BACKEND_TCL))
+	$(call digest,$(BUILD)/final.odb flow/views.tcl flow/rvt.tcl $(BACKEND_TCL))
 $(BUILD)/views/common.done: $(BUILD)/views/common.inputs
 	$(call stage,views,views_common,VIEW=common)
 
 $(BUILD)/views/%.inputs: $(BUILD)/views/common.done FORCE
-	$(call digest,$(BUILD)/final.odb $(BUILD)/views/rdoq.spef flow/views.tcl $(BACKEND_TCL))
+	$(call digest,$(BUILD)/final.odb $(BUILD)/views/rdoq.spef flow/views.tcl flow/rvt.tcl $(BACKEND_TCL))
 $(BUILD)/views/%.done: $(BUILD)/views/%.inputs
 	$(call stage,views,views_$*,VIEW=$*)
 

@@ -1,7 +1,22 @@
 # Timing ECO on the routed database: threshold-voltage swaps that leave every wire as routed
 source flow/backend.tcl
+source flow/rvt.tcl
 
-load_clocked_stage 7_route.odb
+# The route stage's database, as load_clocked_stage reads it, with the RVT
+# Liberty read ahead of it for the hold swaps below. Read after the
+# database, the RVT cells were timed too fast at both corners.
+set ::env(CORNERS) "ss ff"
+read_kit_libs
+read_rvt_libs
+read_db $build/7_route.odb
+read_lef $rvt_lef
+set_dont_use $::env(DONT_USE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+free_scan_enable
+set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set reports $build/reports
 file mkdir $reports
@@ -27,22 +42,74 @@ foreach inst [$block getInsts] {
 # place, pins and wires. The incremental router of run eco-1 stopped on
 # DRT-1231 in every round and spent half an hour per round, so buffering and
 # sizing, which need new wires, are left out here.
+# Setup is repaired to 5 ps and hold (below) to 3 ps above zero, a margin for
+# sign-off's own extraction, whose difference from this one was not measured.
 # The clock tree is left alone: without dont_touch the swap also took 14
 # clock buffers to SLVT, root and leaves, and the skew that followed cost
 # 14 ps of setup and 4 ps of FF hold in a trial on the clock stage's database.
 set clock_cells {}
+set clock_cells_by_name {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       lappend clock_cells [get_cells [[$iterm getInst] getName]]
+      dict set clock_cells_by_name [[$iterm getInst] getName] 1
     }
   }
 }
 set_dont_touch $clock_cells
-repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap \
+repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence vt_swap \
   -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
 unset_dont_touch $clock_cells
+
+# Hold
+# Short paths at FF get slower cells: an LVT or SLVT cell on such a path
+# becomes the RVT flavour of the same layout, if it keeps at least 40 ps of
+# setup slack at SS. Each round takes one cell, the one nearest the endpoint,
+# from each path still short of the target, and the paths are timed again.
+set hold_target 3.0
+set hold_setup_keep 40.0
+set hold_swapped 0
+for {set round 1} {$round <= 6} {incr round} {
+  # The pins of every path are read before any slack is asked for, and the
+  # swaps wait until every path has been read. A slack query or a swap can
+  # update the timing graph under the paths, and OpenSTA then crashes.
+  sta::worst_slack_cmd max
+  set path_pins {}
+  foreach path_end [find_timing_paths -path_delay min -scenes ff -group_path_count 5000 -endpoint_path_count 1 -slack_max $hold_target] {
+    set pins {}
+    foreach point [get_property $path_end points] {
+      lappend pins [get_property $point pin]
+    }
+    lappend path_pins [lreverse $pins]
+  }
+  set picks {}
+  foreach pins $path_pins {
+    foreach pin $pins {
+      if {[get_property $pin direction] ne "output"} continue
+      set instance [get_cells -quiet -of_objects $pin]
+      if {![llength $instance]} continue
+      set master [get_property $instance ref_name]
+      # The walk goes back from the endpoint and ends at the launching
+      # register, so that no cell of its clock path is slowed.
+      if {[regexp {^(DF|SDF|ICG)} $master] || [dict exists $clock_cells_by_name [get_full_name $instance]]} break
+      if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} $master -> base flavour]} continue
+      # The RVT XOR, XNOR and half adder have other arcs at FF than at SS.
+      if {[regexp {^(XOR|XNOR|HA)} $base]} continue
+      if {[get_property $pin slack_max] < $hold_setup_keep} continue
+      dict set picks [get_full_name $instance] [list $instance ${base}_ASAP7_75t_R]
+      break
+    }
+  }
+  foreach {name pick} $picks {
+    lassign $pick instance master
+    replace_cell $instance [lindex [get_lib_cells $master] 0]
+  }
+  incr hold_swapped [dict size $picks]
+  puts "ECO: hold round $round, [llength $path_pins] paths under $hold_target ps at FF, [dict size $picks] cells to RVT"
+  if {![dict size $picks]} break
+}
 
 # Every cell must still be where it was, and a swapped cell must have the
 # outline and pins of the cell that it replaced.
@@ -75,7 +142,7 @@ foreach inst [$block getInsts] {
 if {[llength [$block getInsts]] != [dict size $cells_before]} {
   error "ECO removed cells"
 }
-puts "ECO: $swapped cells swapped to SLVT"
+puts "ECO: $swapped cells of another flavour, $hold_swapped of them to RVT for hold"
 
 global_connect
 check_supplies

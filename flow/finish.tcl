@@ -1,5 +1,6 @@
 # Fill, final checks, and the final database, DEF, netlist, GDS and scan chains
 source flow/kit.tcl
+source flow/rvt.tcl
 
 read_db $build/$::env(FINISH_FROM).odb
 set block [ord::get_db_block]
@@ -9,7 +10,12 @@ set reports $build/reports
 # Plain fillers only, of both flavours since the filler goes by the Vt of
 # its neighbours. Decap cells placed after routing can break spacing to the
 # wires above them.
+# The ECO stage brings the RVT library for hold, and its fillers come along.
 set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set rvt [expr {[[ord::get_db] findMaster FILLER_ASAP7_75t_R] ne "NULL"}]
+if {$rvt} {
+  lappend fillers {*}$rvt_fillers
+}
 filler_placement $fillers
 global_connect
 
@@ -34,6 +40,10 @@ report_design_area
 # GDS: the DEF with the kit's cells as instances, on the platform's layer map
 set cell_gds [list $::env(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $::env(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds]
 set lefs [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(MACRO_LEFS)]
+if {$rvt} {
+  lappend cell_gds $rvt_gds
+  lappend lefs $rvt_lef
+}
 exec klayout -zz \
   -rd tech_file=$::env(PLATFORM_DIR)/KLayout/asap7.lyt \
   -rd lef_files=[join $lefs ,] \

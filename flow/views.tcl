@@ -1,5 +1,6 @@
 # Hand-off views of the final layout, one kind per session (VIEW = common, ss or ff)
 source flow/kit.tcl
+source flow/rvt.tcl
 
 set view $::env(VIEW)
 set views $build/views
@@ -10,10 +11,11 @@ set ::clock_tree_built 1
 if {$view eq "common"} {
   set ::env(CORNERS) ss
   read_kit_libs
+  read_rvt_libs
   read_db $build/final.odb
   source $::env(PLATFORM_DIR)/setRC.tcl
   write_abstract_lef -bloat_occupied_layers $views/$top.lef
-  write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL TAPCELL_ASAP7_75t_L} $views/$top.v
+  write_verilog -remove_cells [concat {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL TAPCELL_ASAP7_75t_L} $rvt_fillers] $views/$top.v
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $views/$top.spef
@@ -32,6 +34,7 @@ if {$view ni {ss ff}} {
 }
 set ::env(CORNERS) $view
 read_kit_libs
+read_rvt_libs
 read_db $build/final.odb
 read_spef $views/$top.spef
 

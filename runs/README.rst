@@ -189,3 +189,13 @@ figures and is written by ``signoff run --record``.
      - 49,066 router markers after iteration 0, 6,834 after iteration 1 (278 shorts)
      - 
      - 
+   * - ``cts-4``
+     - 39ad550, flow 439c980 with the trim target changed
+     - clock stage three times, trim aimed at the 0.90, 0.97 and 0.995 quantiles of flop arrivals
+     - -0.3, -1.9, -1.6 (SS)
+     - -0.0003, -0.014, -0.011
+     - +0.9, +1.1, +0.5 FF
+     - not routed
+     - not routed
+     - 1,719, 2,233, 3,185 trim cells
+     - 

@@ -1,5 +1,6 @@
 # Layout figures that sign-off does not report (openroad)
 source flow/kit.tcl
+source flow/rvt.tcl
 
 set database [expr {[info exists ::env(MEASURE_DB)] ? $::env(MEASURE_DB) : "$build/final.odb"}]
 set start_database [expr {[info exists ::env(MEASURE_START_DB)] ? $::env(MEASURE_START_DB) : "$build/1_floorplan.odb"}]
@@ -57,6 +58,7 @@ figure utilization_start_pct [format %.1f [utilization [[$start_db getChip] getB
 
 set ::env(CORNERS) "ss ff"
 read_kit_libs
+read_rvt_libs
 read_db $database
 set block [ord::get_db_block]
 figure utilization_final_pct [format %.1f [utilization $block]]
