@@ -52,7 +52,7 @@ $(BUILD)/7_route.done: $(BUILD)/7_route.inputs
 	$(call stage,route,route,,$(ROUTE_THREADS))
 
 $(BUILD)/8_eco.inputs: $(BUILD)/7_route.done FORCE
-	$(call digest,$(BUILD)/7_route.odb $(BUILD)/7_route.spef flow/eco.tcl flow/rvt.tcl $(BACKEND_TCL))
+	$(call digest,$(BUILD)/7_route.odb $(BUILD)/7_route.spef flow/eco.tcl flow/eco_apply.tcl flow/rvt.tcl $(BACKEND_TCL))
 $(BUILD)/8_eco.done: $(BUILD)/8_eco.inputs
 	$(call stage,eco,eco)
 

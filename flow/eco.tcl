@@ -59,15 +59,58 @@ foreach net [$block getNets] {
   }
 }
 set_dont_touch $clock_cells
+
+# A master swap on a routed database crashes the global router's callback
+# unless the router is in incremental mode. The incremental route is never
+# ended, so no net is routed again.
+global_route -start_incremental
 repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence vt_swap \
   -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
 unset_dont_touch $clock_cells
 
+# Slew
+# A pin over its slew limit gets the driver of its net in SLVT, which drives
+# harder from the same layout. Registers and clock cells keep their flavour.
+set slew_swapped 0
+for {set round 1} {$round <= 2} {incr round} {
+  set report $reports/eco_slew_round$round.txt
+  report_check_types -max_slew -violators > $report
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set drivers {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    set pin [sta::find_pin [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq "NULL"} {
+      error "slew report names $name, which is not a pin"
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+      set instance [get_cells -quiet -of_objects $driver]
+      if {![llength $instance]} continue
+      set master [get_property $instance ref_name]
+      if {[regexp {^(DF|SDF|ICG)} $master] || [dict exists $clock_cells_by_name [get_full_name $instance]]} continue
+      if {[regexp {^(.*)_ASAP7_75t_L$} $master -> base]} {
+        dict set drivers [get_full_name $instance] [list $instance ${base}_ASAP7_75t_SL]
+      }
+    }
+  }
+  foreach {name entry} $drivers {
+    lassign $entry instance master
+    replace_cell $instance [lindex [get_lib_cells $master] 0]
+  }
+  incr slew_swapped [dict size $drivers]
+  puts "ECO: slew round $round, [dict size $drivers] drivers to SLVT"
+  if {![dict size $drivers]} break
+}
+
 # Hold
-# Short paths at FF get slower cells: an LVT or SLVT cell on such a path
-# becomes the RVT flavour of the same layout, if it keeps at least 40 ps of
-# setup slack at SS. Each round takes one cell, the one nearest the endpoint,
-# from each path still short of the target, and the paths are timed again.
+# Short paths get slower cells: an LVT or SLVT cell on such a path becomes
+# the RVT flavour of the same layout, if it keeps at least 40 ps of setup
+# slack at SS. Each round takes one cell, the one nearest the endpoint, from
+# each path still short of the target at either corner, and the paths are
+# timed again. Route-6 missed hold at SS too (-20.1 ps), on flops whose
+# routed clock leaf arrives about 100 ps late.
 set hold_target 3.0
 set hold_setup_keep 40.0
 set hold_swapped 0
@@ -77,7 +120,7 @@ for {set round 1} {$round <= 6} {incr round} {
   # update the timing graph under the paths, and OpenSTA then crashes.
   sta::worst_slack_cmd max
   set path_pins {}
-  foreach path_end [find_timing_paths -path_delay min -scenes ff -group_path_count 5000 -endpoint_path_count 1 -slack_max $hold_target] {
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $hold_target] {
     set pins {}
     foreach point [get_property $path_end points] {
       lappend pins [get_property $point pin]
@@ -107,49 +150,35 @@ for {set round 1} {$round <= 6} {incr round} {
     replace_cell $instance [lindex [get_lib_cells $master] 0]
   }
   incr hold_swapped [dict size $picks]
-  puts "ECO: hold round $round, [llength $path_pins] paths under $hold_target ps at FF, [dict size $picks] cells to RVT"
+  puts "ECO: hold round $round, [llength $path_pins] paths under $hold_target ps, [dict size $picks] cells to RVT"
   if {![dict size $picks]} break
 }
 
-# Every cell must still be where it was, and a swapped cell must have the
-# outline and pins of the cell that it replaced.
-proc footprint {master} {
-  set pins {}
-  foreach mterm [$master getMTerms] {
-    lappend pins [$mterm getName]
-  }
-  return [list [$master getWidth] [$master getHeight] [lsort $pins]]
-}
-set swapped 0
-set database [ord::get_db]
+# The swaps
+# The resizer removes the wires of every net on a cell that it swaps, which
+# left the first ECO database of route-6 with unrouted nets. This session
+# only chooses the swaps. It writes them out, and eco_apply.tcl makes them
+# on the route stage's database with plain database calls, which keep every
+# wire.
+set swaps {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $cells_before $name]} {
     error "ECO added $name"
   }
-  lassign [dict get $cells_before $name] before_master x y orient
-  set master [$inst getMaster]
-  if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
-    error "ECO moved $name"
-  }
-  if {[$master getName] ne $before_master} {
-    if {[footprint $master] ne [footprint [$database findMaster $before_master]]} {
-      error "ECO swapped $name from $before_master to [$master getName], which has another footprint"
-    }
-    incr swapped
+  set before_master [lindex [dict get $cells_before $name] 0]
+  if {[[$inst getMaster] getName] ne $before_master} {
+    lappend swaps [list $name $before_master [[$inst getMaster] getName]]
   }
 }
 if {[llength [$block getInsts]] != [dict size $cells_before]} {
   error "ECO removed cells"
 }
-puts "ECO: $swapped cells of another flavour, $hold_swapped of them to RVT for hold"
-
-global_connect
-check_supplies
-save_stage 8_eco.odb
-
-# Slack after the ECO, on the same wires
-report_corner_slack $reports/eco_slack.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.txt
-report_checks -path_delay max -group_path_count 5 -digits 1 > $reports/eco_paths.txt
-report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/eco_hold_paths.txt
+set channel [open $build/eco_swaps.txt w]
+foreach swap $swaps {
+  puts $channel $swap
+}
+close $channel
+puts "ECO: [llength $swaps] cells of another flavour, $hold_swapped of them to RVT for hold and $slew_swapped to SLVT for slew"
+report_corner_slack $reports/eco_chosen_slack.txt
+exec openroad -no_init -no_splash -exit -threads 8 -log $build/logs/eco_apply.log flow/eco_apply.tcl >@ stdout 2>@ stderr

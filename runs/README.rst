@@ -199,3 +199,13 @@ figures and is written by ``signoff run --record``.
      - not routed
      - 1,719, 2,233, 3,185 trim cells
      - 
+   * - ``route-6``
+     - 39ad550, flow 3098b65
+     - every stage from synthesis; global route with two repair rounds; route stage to the end of router iteration 1
+     - -10.2 (SS, extracted; 0.0 at global route)
+     - -0.015
+     - -20.1 SS, -19.2 FF (+8.8 SS, +2.1 FF at global route)
+     - 0
+     - 48,886 router markers after iteration 0, 6,653 after iteration 1 (275 shorts)
+     - 169,910 placed at global route
+     - 
