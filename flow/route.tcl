@@ -60,12 +60,12 @@ if {[check_antennas -report_file $reports/grt_antennas.txt]} {
 # Detailed route
 # Iterations 0 to 2 each rip up and route the whole die, and the repair
 # iterations from 3 on work only where markers are. At 14 threads iteration
-# 0 took 45 minutes and left 49,066 markers, and iteration 1 took 73 minutes
-# with the memory full and left 6,834 (run route-5). The stage ends after
-# iteration 1 for now, since with the later iterations it outlasts a working
-# session. The router writes the database after each iteration into
-# drt_snapshots, so that a run cut short can still be read. Paths are made
-# absolute before the router runs there.
+# 0 took 29 minutes and left 48,886 markers, and iteration 1 took 45 minutes
+# and left 6,653 (run route-6, which ended there). The stage ends after
+# iteration 16, before iteration 17 rips up the whole die again. The router
+# writes the database after each iteration into drt_snapshots, so that a run
+# cut short can still be read. Paths are made absolute before the router
+# runs there.
 check_route_memory
 set root [pwd]
 set snapshots [file normalize $build/drt_snapshots]
@@ -77,7 +77,7 @@ cd $snapshots
 detailed_route \
   -output_drc $violation_report \
   -drc_report_iter_step 1 \
-  -droute_end_iter 1 \
+  -droute_end_iter 16 \
   -verbose 1
 cd $root
 set_debug_level DRT snapshot 0

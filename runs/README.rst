@@ -209,3 +209,23 @@ figures and is written by ``signoff run --record``.
      - 48,886 router markers after iteration 0, 6,653 after iteration 1 (275 shorts)
      - 169,910 placed at global route
      - 
+   * - ``eco-2``
+     - 39ad550, flow b3af38e
+     - ECO by threshold-flavour swaps on ``route-6`` (9 to SLVT for setup, 7 for slew, 119 to RVT for hold), every wire kept
+     - +6.6 (SS, route stage's extraction)
+     - 0
+     - -6.2 SS, -14.3 FF
+     - 0
+     - 6,653 router markers (unchanged)
+     - 135 cells swapped
+     - 
+   * - ``signoff-6``
+     - 39ad550, flow b3af38e
+     - finish, views and every sign-off group on ``route-6`` after ``eco-2``, signoff 1.6d; ``make checks`` passes
+     - +6.6 (SS, sign-off)
+     - 0
+     - -6.2 SS, -8.4 TT, -14.3 FF (38 endpoints), both modes
+     - 0
+     - 5,102 routing markers, 260 shorts; 209 DRC markers on 123 of 612 windows; 158 LVS shorts
+     - 169,914 placed
+     - 25,137 cells, 57,816 die
