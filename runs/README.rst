@@ -229,3 +229,23 @@ figures and is written by ``signoff run --record``.
      - 5,102 routing markers, 260 shorts; 209 DRC markers on 123 of 612 windows; 158 LVS shorts
      - 169,914 placed
      - 25,137 cells, 57,816 die
+   * - ``route-7``
+     - 39ad550, flow d271fbc on the global route of ``route-6``
+     - route stage to the router's end: no markers after iteration 6 (93 minutes at 14 threads)
+     - -3.2 (SS, extracted)
+     - -0.008
+     - -20.1 SS, -20.8 FF
+     - 0
+     - 0 router markers (4,452 after iteration 2, 98 after 3, 11 after 4 and 5)
+     - 
+     - 
+   * - ``eco-3``
+     - 39ad550, flow d271fbc
+     - ECO by threshold-flavour swaps on ``route-7`` (10 to SLVT for setup, 6 for slew, 121 to RVT for hold), every wire kept
+     - +5.6 (SS, route stage's extraction)
+     - 0
+     - -8.5 SS, -16.3 FF
+     - 0
+     - 0 router markers
+     - 137 cells swapped
+     - 
