@@ -41,6 +41,63 @@ clock_tree_synthesis \
   -balance_levels \
   -repair_clock_nets
 
+# Leaf buffers to their flops
+# In the small trees behind clock gates the tree builder leaves the leaf
+# buffers next to the gate, up to 34 um from the flops that they drive.
+# Routed, such a leaf reached 117 ps of slew and 38 ps of wire delay at SS
+# on the sequencer's descriptor registers, where the clock stage had
+# estimated a few ps, and those flops missed hold (run route-6). A leaf
+# buffer more than 10 um from the centre of its flops goes to that centre,
+# with the dummy loads that balance it, where that shortens the wire to its
+# farthest flop. The long wire is then the one into the buffer, which has a
+# single load. Moved regardless of that, one buffer whose flops lay far
+# apart left a flop 84 ps later than any other at SS (trial cts-5).
+set moved_leaves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set flops {}
+  set dummies {}
+  set other 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[string match *DF* $master]} {
+      lappend flops $inst
+    } elseif {[string match clkload* [$inst getName]]} {
+      lappend dummies $inst
+    } else {
+      set other 1
+    }
+  }
+  if {$driver eq "" || $other || ![llength $flops]} continue
+  if {![string match BUF* [[$driver getMaster] getName]]} continue
+  set x 0.0
+  set y 0.0
+  foreach flop $flops {
+    lassign [$flop getLocation] flop_x flop_y
+    set x [expr {$x + double($flop_x) / [llength $flops]}]
+    set y [expr {$y + double($flop_y) / [llength $flops]}]
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  if {abs($x - $driver_x) + abs($y - $driver_y) <= 10 * $dbu} continue
+  set reach_before 0
+  set reach_after 0
+  foreach flop $flops {
+    lassign [$flop getLocation] flop_x flop_y
+    set reach_before [expr {max($reach_before, abs($flop_x - $driver_x) + abs($flop_y - $driver_y))}]
+    set reach_after [expr {max($reach_after, abs($flop_x - $x) + abs($flop_y - $y))}]
+  }
+  if {$reach_after >= $reach_before} continue
+  foreach inst [concat [list $driver] $dummies] {
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  }
+  incr moved_leaves
+}
+puts "clock tree: $moved_leaves leaf buffers moved to their flops"
+
 # Long clock wires
 # The tree builder hangs small, spread-out groups of flops straight on its
 # branch nets, with wires of 100 um and more, and their clock pins then see

@@ -249,3 +249,13 @@ figures and is written by ``signoff run --record``.
      - 0 router markers
      - 137 cells swapped
      - 
+   * - ``cts-5``
+     - 39ad550, flow c54e8a7 with the leaf-buffer step
+     - clock stage twice on ``route-6``'s placement: every leaf buffer over 10 um from its flops moved to their centre, then only those whose farthest flop gets nearer
+     - -5.9, -5.9 (SS)
+     - -0.019, -0.018
+     - +0.5, +0.5 FF
+     - not routed
+     - not routed
+     - 143 and 130 leaf buffers moved; flop spread 151.4 and 68.5 ps at SS
+     - 
