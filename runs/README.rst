@@ -259,3 +259,13 @@ figures and is written by ``signoff run --record``.
      - not routed
      - 143 and 130 leaf buffers moved; flop spread 151.4 and 68.5 ps at SS
      - 
+   * - ``signoff-7``
+     - 39ad550, flow d271fbc
+     - finish, views and every sign-off group on ``route-7`` after ``eco-3``, signoff 1.6d; routing, DRC and LVS clean; ``make checks`` passes
+     - +5.6 (SS, sign-off)
+     - 0
+     - -8.5 SS, -10.3 TT, -16.3 FF (33 endpoints), both modes
+     - 0
+     - 0 routing markers, 0 DRC markers, LVS clean
+     - 169,914 placed
+     - 25,137 cells, 57,816 die

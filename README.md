@@ -10,47 +10,47 @@ nine SRAM macros.
 The design is described in `doc/spec.rst` and its ports in
 `doc/interface.rst`.
 
-![Routed layout of run route-6 after the ECO stage: signal wires on M4
+![Routed layout of run route-7 after the ECO stage: signal wires on M4
 (blue), M5 (orange), M6 (green) and M7 (purple) over the cells, SRAM macros
 dark grey](runs/route.png)
 
 ## Targets and measured results
 
-The design is not signed off. The GDS of run `route-6` is the detailed
-router after its second iteration (iteration 1), with 6,653 router markers
-left, and the ECO stage's threshold-flavour swaps on it (`eco-2`), which
-change no wire. Figures come from the sign-off command's groups on that GDS,
-each run on its own (`runs/signoff-6.rst`), and from the project's own
-checks, unless a row says otherwise. Run `route-6` is the RTL of 39ad550
-with the flow of b3af38e.
+The design is not signed off. The GDS of run `route-7` is the detailed
+router's result with no markers left, and the ECO stage's threshold-flavour
+swaps on it (`eco-3`), which change no wire. Figures come from the sign-off
+command's groups on that GDS, each run on its own (`runs/signoff-7.rst`),
+and from the project's own checks, unless a row says otherwise. Run
+`route-7` is the RTL of 39ad550 with the flow of d271fbc, on the global
+route of `route-6` (flow 3098b65).
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| TU interval, 32x32 back to back | at most 1,040 cycles | 1,026 | `bench-3` (39ad550), again in `signoff-6` |
-| latency, 32x32, last input to first output | at most 2,150 cycles | 1,088 | `bench-3` (39ad550), again in `signoff-6` |
-| latency constant per TU size | L(N) = N + L0 | L0 = 64 in every run | `bench-3` (39ad550), again in `signoff-6` |
-| bit-exact against the model | all runs | 15 of 15 bench items on RTL; the bench passes on the synthesized and final netlists (gatesim, 22 of 22) | `signoff-6` (b3af38e) |
-| coverage | 90% lines and branches | 99.2% lines, 98.4% branches | `signoff-6` |
+| TU interval, 32x32 back to back | at most 1,040 cycles | 1,026 | `bench-3` (39ad550), again in `signoff-7` |
+| latency, 32x32, last input to first output | at most 2,150 cycles | 1,088 | `bench-3` (39ad550), again in `signoff-7` |
+| latency constant per TU size | L(N) = N + L0 | L0 = 64 in every run | `bench-3` (39ad550), again in `signoff-7` |
+| bit-exact against the model | all runs | 15 of 15 bench items on RTL; the bench passes on the synthesized and final netlists (gatesim, 22 of 22) | `signoff-7` (d271fbc) |
+| coverage | 90% lines and branches | 99.2% lines, 98.4% branches | `signoff-7` |
 | mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 13 of 20 (pending) | `bench-3` (39ad550); control again at 2fe434d, ca76fc4 and, with signoff 1.6d, 439c980 |
-| cells | 48,000 planned, 96,000 ceiling, size bar 144,000 logic cells | 156,772 synthesized, 148,460 of them counted by the size check (buffers and ties aside); 169,914 placed cells at the end | `signoff-6` |
-| aspect ratio | 2.15 to 2.25 | 2.203 (356.9 by 162.0 um) | `signoff-6` |
-| starting utilization | 52% | 52.0% (60.8% final) | `signoff-6` (measure) |
-| SLVT share | at most 35% | 1.05% of cells (1,781) | `signoff-6` (measure) |
+| cells | 48,000 planned, 96,000 ceiling, size bar 144,000 logic cells | 156,772 synthesized, 148,455 of them counted by the size check (buffers and ties aside); 169,914 placed cells at the end | `signoff-7` |
+| aspect ratio | 2.15 to 2.25 | 2.203 (356.9 by 162.0 um) | `signoff-7` |
+| starting utilization | 52% | 52.0% (60.8% final) | `signoff-7` (measure) |
+| SLVT share | at most 35% | 1.05% of cells (1,781) | `signoff-7` (measure) |
 | global route | no overflow, signals on M2 to M7 | 0 overflow, 26.5% usage (M2 51.7%), 1.30 m | `route-6` |
-| setup at SS 0.63 V 100 C, 5% OCV, 27 ps | 909 ps period | +6.6 ps at SS, +142.5 at TT, +183.7 at FF (func); met in shift | `signoff-6` |
-| hold at SS, TT and FF | no miss | -6.2 ps SS (1 endpoint), -8.4 ps TT (3), -14.3 ps FF (38, -0.10 ns in all), the same in shift | `signoff-6` |
-| slew, capacitance, fanout | Liberty and SDC limits | 22 pins over 0.32 ns at SS, worst 0.363 ns; 8 at TT and FF | `signoff-6` |
-| clock insertion and skew, `clk` | small | 417.0 to 745.4 ps at SS over every clock pin (328.4 ps); flops 502.6 to 699.4 ps on the route stage's extraction, 68 ps spread after the clock stage | `signoff-6` (measure); `route-6`; `cts-4` |
-| clock edges and port-register skew | sign-off's limits | clock slew at TT up to 114.5 ps on 72 of 27,178 pins (limit 60 ps); port registers within 42.4 ps of their mean (limit 45.5 ps) | `signoff-6` |
-| stall net | one cycle, no exception | six copies, 221 loads; worst setup slack +6.6 ps (lane 1 copy, 47 loads) | `signoff-6` (measure) |
-| detailed route | no violation | 48,886 router markers after iteration 0, 6,653 after iteration 1 (275 shorts) | `route-6` |
-| routing rules | the technology LEF's rules, no open or short | 5,102 rule markers in 24 rules, 260 shorts, no opens | `signoff-6` |
-| DRC | the kit's deck, no class beyond a stock block's | 209 markers in 8 rules on 123 of 612 windows (824 in 20 in `route-4`) | `signoff-6` |
-| LVS | every pin on its net | 158 shorts (2,246 in `route-4`) | `signoff-6` |
-| static IR drop | 3% per rail | 0.85% | `signoff-6` |
-| power | reported | 146.5 mW at TT on the workload run (SRAMs 73.0 mW, clock 26.8 mW) | `signoff-6` |
-| scan shift through every chain | every chain shifts | 17 chains, 1,699 shift cycles, every chain arrives at its `scan_out` | `signoff-6` (make checks) |
-| four-state run after reset | no unknown control output | none unknown | `signoff-6` (make checks) |
+| setup at SS 0.63 V 100 C, 5% OCV, 27 ps | 909 ps period | +5.6 ps at SS, +145.2 at TT, +191.9 at FF (func); met in shift | `signoff-7` |
+| hold at SS, TT and FF | no miss | -8.5 ps SS (1 endpoint), -10.3 ps TT (2), -16.3 ps FF (33, -0.10 ns in all), the same in shift | `signoff-7` |
+| slew, capacitance, fanout | Liberty and SDC limits | 20 pins over 0.32 ns at SS, worst 0.363 ns; 5 at FF | `signoff-7` |
+| clock insertion and skew, `clk` | small | 416.4 to 745.2 ps at SS over every clock pin (328.9 ps); flops 502.1 to 699.2 ps on the route stage's extraction, 68 ps spread after the clock stage | `signoff-7` (measure); `route-7`; `cts-4` |
+| clock edges and port-register skew | sign-off's limits | clock slew at TT up to 111.0 ps on 72 of 27,178 pins (limit 60 ps); port registers within 40.5 ps of their mean (limit 45.5 ps) | `signoff-7` |
+| stall net | one cycle, no exception | six copies, 221 loads; worst setup slack +11.5 ps (lane 1 copy, 47 loads) | `signoff-7` (measure) |
+| detailed route | no violation | no router marker after iteration 6 (4,452 after iteration 2) | `route-7` |
+| routing rules | the technology LEF's rules, no open or short | no marker, open or short | `signoff-7` |
+| DRC | the kit's deck, no class beyond a stock block's | no marker beyond the stock block's classes | `signoff-7` |
+| LVS | every pin on its net | every pin on its net | `signoff-7` |
+| static IR drop | 3% per rail | 0.85% | `signoff-7` |
+| power | reported | 146.5 mW at TT on the workload run (SRAMs 73.0 mW, clock 26.8 mW) | `signoff-7` |
+| scan shift through every chain | every chain shifts | 17 chains, 1,699 shift cycles, every chain arrives at its `scan_out` | `signoff-7` (make checks) |
+| four-state run after reset | no unknown control output | none unknown | `signoff-7` (make checks) |
 
 ## Status
 
@@ -64,31 +64,25 @@ Closed: the specification and interface, the reference model and its cases,
 the full RTL at three lanes, the self-checking testbench (bit-exact, with the
 throughput and latency goals met, also on the synthesized and final
 netlists), coverage, the four-state and scan-shift scripts, constraints for
-both modes, the flow from synthesis to GDS and views, a metal-free ECO stage
-(threshold-flavour swaps, `runs/eco-2.rst`), and the checks that passed on
-the GDS of `route-6`: setup at every corner, port-register skew,
-equivalence, RTL match, structure, crossings, placement, grid, macros,
-power, IR drop, corners, parasitics, SDC, constrained paths, exceptions and
-goals (`runs/signoff-6.rst`).
+both modes, the flow from synthesis to GDS and views, detailed routing with
+no marker left (`runs/route-7.rst`), a metal-free ECO stage
+(threshold-flavour swaps, `runs/eco-3.rst`), and the checks that passed on
+the GDS of `route-7`: routing, DRC, LVS, setup at every corner,
+port-register skew, equivalence, RTL match, structure, crossings,
+placement, grid, macros, power, IR drop, corners, parasitics, SDC,
+constrained paths, exceptions and goals (`runs/signoff-7.rst`).
 
 Open:
 
-- Detailed routing. The route stage stops after router iteration 1, which
-  left 6,653 router markers (`route-6`): 5,102 markers and 260 shorts in the
-  routing check, 209 DRC markers on the windows that the deck drew and 158
-  LVS shorts (`signoff/pending`). Iterations 0 and 1 took 29 and 45 minutes
-  at 14 threads, with the router at 47.8 GB and 24 GB of swap. The stage is
-  now set to run to iteration 16 (the last before the next whole-die
-  rip-up), which has not been run; after a rebuild from synthesis (about
-  95 minutes to global route) it needs most of a working session.
-- Hold and clock slew. Hold misses by 6.2 ps at SS and 14.3 ps at FF on 38
+- Hold and clock slew. Hold misses by 8.5 ps at SS and 16.3 ps at FF on 33
   endpoints, and 72 clock pins are over the 60 ps slew limit at TT. Both
-  come from clock leaves whose buffers sit up to 30 um from their flops
-  (the sequencer's descriptor registers), which the clock stage times on
-  M5's resistance (`runs/route-6.rst`). The fix planned is in the clock
-  stage and has not been tried.
-- Slew: 22 pins at SS need buffers, which the metal-free ECO stage cannot
-  add; its incremental router failed in `eco-1`.
+  come from the sequencer's descriptor-register clock leaves, whose buffers
+  the clock stage left up to 34 um from their flops; routed, such a leaf
+  has 38 ps of wire delay at SS (`runs/route-7.rst`). The clock stage now
+  moves such buffers to their flops (`runs/cts-5.rst`).
+- Slew: 20 pins at SS need buffers, which the metal-free ECO stage cannot
+  add; its incremental router failed in `eco-1`. Global route now repairs
+  slew to 20% under the limit.
 - Cell count. The synthesized netlist is about three times the planned size,
   and 3% over the size check's bar of 144,000 cells (`signoff/pending`). The
   causes are in `runs/place-3.rst`.
@@ -99,8 +93,9 @@ Open:
   ca76fc4 and 439c980 (the last with signoff 1.6d) gave the same 13 of 20,
   with no survivor proved equivalent.
 - A single whole `signoff run`: every check has run on the GDS of
-  `route-6`, but in separate groups, and `make signoff` from a clean
-  checkout has not run.
+  `route-7`, but in separate groups, and `make signoff` from a clean
+  checkout has not run. The figures of `runs/signoff.csv` are those of an
+  earlier run and have not been renewed with `--record`.
 - The placer does not keep the units in the plan's bands (see
   `runs/place.png`); no regions constrain them.
 - `NUM_LANES` = 2 is not built, because two lanes miss the locked throughput
