@@ -269,3 +269,23 @@ figures and is written by ``signoff run --record``.
      - 0 routing markers, 0 DRC markers, LVS clean
      - 169,914 placed
      - 25,137 cells, 57,816 die
+   * - ``route-8``
+     - 39ad550, flow c5049b6
+     - clock stage with the leaf buffers moved (``cts-5``), global route with slew repaired to 20% under the limit, route to the router's end (no markers after iteration 7)
+     - -25.7 (SS, extracted; -7.7 at global route)
+     - -0.313
+     - -4.8 SS, -11.1 FF (+5.1 SS, +2.1 FF at global route)
+     - 0
+     - 0 router markers (4,476 after iteration 2)
+     - 
+     - 
+   * - ``eco-4``
+     - 39ad550, flow c5049b6
+     - ECO by threshold-flavour swaps on ``route-8`` (25 to SLVT for setup, 2 for slew, 111 to RVT for hold), every wire kept
+     - -13.1 (SS, route stage's extraction)
+     - -0.157
+     - -4.6 SS, -7.9 FF
+     - 0
+     - 0 router markers
+     - 138 cells swapped
+     - 

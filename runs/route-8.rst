@@ -1,0 +1,77 @@
+Route with the clock leaves at their flops
+==========================================
+
+Run ``route-8``: the clock, global route, route, ECO, finish and view stages
+of flow c5049b6 on ``5_place.odb`` of ``route-6`` (RTL 39ad550), in a build
+folder of their own. The clock stage moved 130 leaf buffers to their flops
+(``cts-5``), and global route repaired slew to 20% under the limit. The
+global route and the first router iterations ran beside the sign-off groups
+of ``signoff-7``.
+
+Global route
+------------
+
+The slew repair found 171 nets against 21 in ``route-6`` and added 271
+buffers. The two timing rounds then left setup short, where ``route-6``
+reached 0.0 ps::
+
+    corner setup_wns setup_tns hold_wns hold_tns     (after round 1)
+    ss -12.1 -149.1 5.1 0.0
+    ff 168.6 0.0 -6.4 -89.7
+    corner setup_wns setup_tns hold_wns hold_tns     (stage end)
+    ss -7.7 -50.2 5.1 0.0
+    ff 168.6 0.0 2.1 0.0
+
+The worst paths were ``out_ready`` into the east spare register's clock
+gate (-7.7 ps) and lane 1's operand select into its joint stage (-5.7 ps).
+No overflow, 26.9% usage, 1.31 m of wire.
+
+Detailed route
+--------------
+
+The router ended with no markers after iteration 7, in 98 minutes::
+
+    [INFO DRT-0199]   Number of violations = 49571.     iteration 0, 28:15
+    [INFO DRT-0199]   Number of violations = 6695.      iteration 1, 37:10
+    [INFO DRT-0199]   Number of violations = 4476.      iteration 2, 18:04
+    [INFO DRT-0199]   Number of violations = 116.       iteration 3, 9:39
+    [INFO DRT-0199]   Number of violations = 2.         iteration 4
+    [INFO DRT-0199]   Number of violations = 1.         iterations 5 and 6
+    [INFO DRT-0199]   Number of violations = 0.         iteration 7
+
+Timing on the route's own extraction, and after the ECO stage (``eco-4``,
+138 flavour swaps, 111 of them to RVT for hold):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``route-7``, ``eco-3``
+     - ``route-8``, ``eco-4``
+   * - setup at SS, routed
+     - -3.2 ps
+     - -25.7 ps (TNS -312.5 ps)
+   * - setup at SS after the ECO
+     - +5.6 ps
+     - -13.1 ps (TNS -157.1 ps)
+   * - hold at SS, FF after the ECO
+     - -8.5, -16.3 ps
+     - -4.6, -7.9 ps
+   * - worst clock-pin slew at SS
+     - 113.8 ps (``u_seq.desc[133]``)
+     - 93.6 ps (``g_coef[0]`` select register)
+   * - flop arrivals at SS, routed
+     - 502.1 to 699.2 ps
+     - 506.4 to 708.6 ps
+   * - pins over the slew limit at SS, routed / after the ECO
+     - 20 / 20
+     - 5 / 2
+
+The descriptor registers no longer lead the hold list, and the slew pins
+fell from 20 to 2. Setup, met in ``route-7``, now misses: the worst path
+(lane 1, ``u_branch.cost_q[170]`` to ``branch_rate_q6[48]``) has 38 ps of
+clock skew against it, its launch flop clocked at 571.9 ps and its capture
+flop at 533.5 ps, and the flavour swaps stop at -13.1 ps. The skew between
+those two leaves was not measured at the clock stage; finding where it
+comes from (the moved leaves or the 271 slew buffers) is the next step, and
+until then ``route-7`` stays the project's best routed database.

@@ -83,6 +83,13 @@ Open:
 - Slew: 20 pins at SS need buffers, which the metal-free ECO stage cannot
   add; its incremental router failed in `eco-1`. Global route now repairs
   slew to 20% under the limit.
+- Setup with the current flow. Run `route-8`, the flow of c5049b6 with both
+  changes above, took hold at FF from -16.3 to -7.9 ps, the worst clock-pin
+  slew at SS from 113.8 to 93.6 ps and the slew pins from 20 to 2 on the
+  flow's own extraction, but setup at SS went from +5.6 to -13.1 ps after
+  the ECO stage, on lane 1 paths with 38 ps of clock skew against them
+  (`runs/route-8.rst`). `route-7` stays the best routed database, and the
+  figures above are its own.
 - Cell count. The synthesized netlist is about three times the planned size,
   and 3% over the size check's bar of 144,000 cells (`signoff/pending`). The
   causes are in `runs/place-3.rst`.
