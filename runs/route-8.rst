@@ -71,7 +71,21 @@ The descriptor registers no longer lead the hold list, and the slew pins
 fell from 20 to 2. Setup, met in ``route-7``, now misses: the worst path
 (lane 1, ``u_branch.cost_q[170]`` to ``branch_rate_q6[48]``) has 38 ps of
 clock skew against it, its launch flop clocked at 571.9 ps and its capture
-flop at 533.5 ps, and the flavour swaps stop at -13.1 ps. The skew between
-those two leaves was not measured at the clock stage; finding where it
-comes from (the moved leaves or the 271 slew buffers) is the next step, and
-until then ``route-7`` stays the project's best routed database.
+flop at 533.5 ps, and the flavour swaps stop at -13.1 ps.
+
+After the ECO the three worst paths start at lane 1's ``set_held[0]``,
+which is clocked at 754.4 ps at SS, over 45 ps after any flop's arrival at
+the clock stage. On its clock path a trim delay cell drives a long wire::
+
+    Fanout    Cap   Slew  Delay   Time   Description
+         1   21.6   45.5   21.9  503.8 ^ max_length23683/Y (BUFx6f_ASAP7_75t_SL)
+         1   11.7  221.7  163.0  666.8 ^ clock_trim_2267/Y (HB2xp67_ASAP7_75t_L)
+         1    0.7   18.1   53.1  719.9 ^ clock_trim_3125/Y (BUFx2_ASAP7_75t_L)
+         1    9.4   39.7   27.3  747.2 ^ wire23682/Y (BUFx3_ASAP7_75t_SL)
+                    43.9    7.2  754.4 ^ g_lane[1].u_lane.set_held[0]$_DFF_P_/CLK
+
+The same flop was the late one in the first trial of ``cts-5``. How the
+trim cell came to drive 11.7 fF (where it and its leaf buffer stand after
+legalisation, and what the long-wire repair did to that branch) has not
+been traced yet. Until it is, ``route-7`` stays the project's best routed
+database.
