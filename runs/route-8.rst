@@ -84,8 +84,25 @@ the clock stage. On its clock path a trim delay cell drives a long wire::
          1    9.4   39.7   27.3  747.2 ^ wire23682/Y (BUFx3_ASAP7_75t_SL)
                     43.9    7.2  754.4 ^ g_lane[1].u_lane.set_held[0]$_DFF_P_/CLK
 
-The same flop was the late one in the first trial of ``cts-5``. How the
-trim cell came to drive 11.7 fF (where it and its leaf buffer stand after
-legalisation, and what the long-wire repair did to that branch) has not
-been traced yet. Until it is, ``route-7`` stays the project's best routed
-database.
+The same flop was the late one in the first trial of ``cts-5``. On the
+clock stage's database of this run its branch reads as follows (locations
+in um)::
+
+    clkbuf_2_2__f_g_lane[1].u_lane.clk_bc   BUFx12  (30.9, 51.0)  leaf buffer, moved to its flops' centre
+    max_length23683                         BUFx6f  (31.7, 51.3)  long-wire repair
+    clock_trim_2267                         HB2     (53.8, 71.8)  trim, round 1
+    clock_trim_3125                         BUFx2   (34.4, 71.6)  trim, round 2
+    wire23682                               BUFx3   (34.3, 71.8)  long-wire repair
+    g_lane[1].u_lane.set_held[0]            SDFHx1  (55.3, 89.6)
+
+The leaf's flops lie far apart, and ``set_held[0]`` is 63 um from the moved
+buffer, so the long-wire repair put two repeaters on the way to it. The trim
+then saw that single flop as early and put its cells ahead of the last
+repeater, at that repeater's place, and legalisation moved the HB2 cell
+19 um away. A weak delay cell then drives about 40 um of clock wire, which
+the clock stage timed on M5's resistance. Both this and the descriptor
+leaves of ``route-7`` come from clock wires of 20 um and more that the
+clock stage times as much faster than they route. The next steps are to
+keep trim cells beside the cell that they feed and to time clock wires at
+the clock stage nearer their routed resistance. Until then ``route-7``
+stays the project's best routed database.
