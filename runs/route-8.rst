@@ -99,8 +99,8 @@ The leaf's flops lie far apart, and ``set_held[0]`` is 63 um from the moved
 buffer, so the long-wire repair put two repeaters on the way to it. The trim
 then saw that single flop as early and put its cells ahead of the last
 repeater, at that repeater's place, and legalisation moved the HB2 cell
-19 um away. A weak delay cell then drives about 40 um of clock wire, which
-the clock stage timed on M5's resistance. Both this and the descriptor
+19 um away. A weak delay cell then drives a clock wire of at least 19 um
+(11.7 fF as routed), which the clock stage timed on M5's resistance. Both this and the descriptor
 leaves of ``route-7`` come from clock wires of 20 um and more that the
 clock stage times as much faster than they route. The next steps are to
 keep trim cells beside the cell that they feed and to time clock wires at
