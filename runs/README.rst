@@ -289,3 +289,13 @@ figures and is written by ``signoff run --record``.
      - 0 router markers
      - 138 cells swapped
      - 
+   * - ``signoff-8``
+     - 39ad550, flow c5049b6
+     - finish, views and the timing, layout, deck, logic and power groups on ``route-8`` after ``eco-4``, signoff 1.6d
+     - -13.1 (SS, sign-off)
+     - -0.157
+     - -4.6 SS, -9.9 TT, -15.7 FF (121 endpoints), both modes
+     - 0
+     - 0 routing markers, 0 DRC markers, LVS clean
+     - 170,000 placed
+     - 

@@ -106,3 +106,52 @@ clock stage times as much faster than they route. The next steps are to
 keep trim cells beside the cell that they feed and to time clock wires at
 the clock stage nearer their routed resistance. Until then ``route-7``
 stays the project's best routed database.
+
+Sign-off groups
+---------------
+
+Run ``signoff-8``: ``make finish`` and ``make views`` on ``8_eco.odb`` of
+``eco-4``, then the timing, layout, deck, logic and power groups
+(``signoff run signoff/rdoq.toml --only GROUP``, signoff 1.6d, 2 to 4 jobs
+each) in the same build folder. The function and project groups, which
+read only the RTL, the bench and the placement, and ``make checks`` were
+not run on this database; the gate-level group had not ended when this
+record was written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``signoff-7`` (``route-7``)
+     - ``signoff-8`` (``route-8``)
+   * - routing, DRC, LVS, placement, grid, macros
+     - pass
+     - pass (170,000 placed cells, 1.019 m of wire)
+   * - equiv, rtl, structure, crossings
+     - pass
+     - pass
+   * - power, IR drop
+     - 146.5 mW, 0.85%
+     - 146.6 mW, 0.85%
+   * - setup at SS
+     - +5.6 ps
+     - -13.1 ps (14 endpoints, from ``set_held[0]``)
+   * - hold at SS, TT, FF
+     - -8.5 (1), -10.3 (2), -16.3 ps (33)
+     - -4.6 (10), -9.9 (39), -15.7 ps (121, -0.61 ns in all)
+   * - clock slew at TT
+     - 111.0 ps on 72 pins
+     - 87.3 ps on 15 pins (``g_coef[0]`` select register)
+   * - port-register skew
+     - 40.5 ps, pass
+     - 73.3 ps at SS on ``u_backtrace.win[0]``, fails (limit 45.5)
+   * - slew pins at SS, FF
+     - 20, 5
+     - 2, 0
+
+The moved leaves took the clock slew down and the slew pins nearly away,
+but the late ``set_held[0]`` costs setup, ``u_backtrace.win[0]`` now
+stands 73 ps from the port registers' mean, and the FF hold misses grew
+from 33 to 121 endpoints, the worst now from ``in_data[120]`` into the
+input skid buffer. ``signoff-8`` confirms ``route-7`` as the better
+database.
