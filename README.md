@@ -84,12 +84,13 @@ Open:
   add; its incremental router failed in `eco-1`. Global route now repairs
   slew to 20% under the limit.
 - Setup with the current flow. Run `route-8`, the flow of c5049b6 with both
-  changes above, took hold at FF from -16.3 to -7.9 ps, the worst clock-pin
-  slew at SS from 113.8 to 93.6 ps and the slew pins from 20 to 2 on the
-  flow's own extraction, but setup at SS went from +5.6 to -13.1 ps after
-  the ECO stage, on lane 1 paths with 38 ps of clock skew against them
-  (`runs/route-8.rst`). `route-7` stays the best routed database, and the
-  figures above are its own.
+  changes above, routes clean and passes routing, DRC and LVS too. Its
+  sign-off groups (`signoff-8`) show clock slew at TT down to 87.3 ps on 15
+  pins and 2 slew pins, but setup at SS at -13.1 ps, one port register
+  73 ps from the mean (limit 45.5) and FF hold missed on 121 endpoints. The
+  setup miss comes from a trim delay cell that legalisation moved 19 um
+  from the repeater it feeds (`runs/route-8.rst`). `route-7` stays the best
+  routed database, and the figures above are its own.
 - Cell count. The synthesized netlist is about three times the planned size,
   and 3% over the size check's bar of 144,000 cells (`signoff/pending`). The
   causes are in `runs/place-3.rst`.
