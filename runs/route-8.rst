@@ -115,8 +115,8 @@ Run ``signoff-8``: ``make finish`` and ``make views`` on ``8_eco.odb`` of
 (``signoff run signoff/rdoq.toml --only GROUP``, signoff 1.6d, 2 to 4 jobs
 each) in the same build folder. The function and project groups, which
 read only the RTL, the bench and the placement, and ``make checks`` were
-not run on this database; the gate-level group had not ended when this
-record was written.
+not run on this database. The gate-level group was stopped before it
+ended, at the end of the working session, and has no result.
 
 .. list-table::
    :header-rows: 1
