@@ -87,12 +87,13 @@ $(BUILD)/views/views.done: $(BUILD)/views/common.done $(BUILD)/views/ss.done $(B
 
 # Sign-off from a clean build: every stage again from synthesis, then the
 # sign-off command and the project's own checks. Both run, and either failing
-# fails the target.
+# fails the target. SIGNOFF_ARGS passes options such as --record or -j.
+SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) views
 	status=0; \
-	signoff run signoff/rdoq.toml || status=1; \
+	signoff run signoff/rdoq.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
 
