@@ -70,7 +70,10 @@ unset_dont_touch $clock_cells
 
 # Slew
 # A pin over its slew limit gets the driver of its net in SLVT, which drives
-# harder from the same layout. Registers and clock cells keep their flavour.
+# harder from the same layout. Registers are swapped too, since half of the
+# slew pins of run signoff-7 were scan inputs and flop outputs on long
+# wires; the hold repair below runs after these swaps. Clock gates and clock
+# cells keep their flavour.
 set slew_swapped 0
 for {set round 1} {$round <= 2} {incr round} {
   set report $reports/eco_slew_round$round.txt
@@ -89,7 +92,7 @@ for {set round 1} {$round <= 2} {incr round} {
       set instance [get_cells -quiet -of_objects $driver]
       if {![llength $instance]} continue
       set master [get_property $instance ref_name]
-      if {[regexp {^(DF|SDF|ICG)} $master] || [dict exists $clock_cells_by_name [get_full_name $instance]]} continue
+      if {[regexp {^ICG} $master] || [dict exists $clock_cells_by_name [get_full_name $instance]]} continue
       if {[regexp {^(.*)_ASAP7_75t_L$} $master -> base]} {
         dict set drivers [get_full_name $instance] [list $instance ${base}_ASAP7_75t_SL]
       }
@@ -154,6 +157,98 @@ for {set round 1} {$round <= 6} {incr round} {
   if {![dict size $picks]} break
 }
 
+# Hold at the capture clock
+# Where the data path has no cell left to slow, the capture flop's leaf is
+# clocked earlier instead. The LVT clock cells that serve only that leaf
+# (its buffer and the trim cells and repeaters ahead of it) go to SLVT,
+# which keeps their layout. Every flop on the leaf moves with it, so a leaf
+# is kept only where hold improves over the whole design and setup stays
+# above its margin. In run eco-3 the 33 FF endpoints left were the
+# sequencer's descriptor registers, behind a 100 ps chain of LVT trim cells.
+proc leaf_chain {flop} {
+  set chain {}
+  set iterm [[$::block findInst $flop] findITerm CLK]
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    set loads 0
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB).*_ASAP7_75t_(L|SL)$} [[$driver getMaster] getName] -> base flavour]} break
+    if {$flavour eq "L"} {
+      lappend chain $driver
+    }
+    set net [[$driver findITerm A] getNet]
+    set loads 0
+    foreach term [$net getITerms] {
+      if {![$term isOutputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads != 1} break
+  }
+  return $chain
+}
+
+proc hold_figures {} {
+  return [list [worst_slack -min] [total_negative_slack -min] [worst_slack -max]]
+}
+
+set clock_swapped 0
+set leaves_tried {}
+for {set round 1} {$round <= 4} {incr round} {
+  sta::worst_slack_cmd max
+  set flops {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max $hold_target] {
+    set instance [get_cells -of_objects [get_property $path_end endpoint]]
+    if {[regexp {^(DF|SDF)} [get_property $instance ref_name]]} {
+      dict set flops [get_full_name $instance] 1
+    }
+  }
+  set leaves {}
+  foreach flop [dict keys $flops] {
+    set chain [leaf_chain [string map {[ \\[ ] \\]} $flop]]
+    if {![llength $chain]} continue
+    set key [[lindex $chain end] getName]
+    if {[dict exists $leaves_tried $key]} continue
+    dict set leaves $key $chain
+  }
+  if {![dict size $leaves]} break
+  set kept 0
+  foreach {key chain} $leaves {
+    dict set leaves_tried $key 1
+    lassign [hold_figures] hold_before tns_before setup_before
+    set swapped {}
+    foreach inst $chain {
+      set master [[$inst getMaster] getName]
+      regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} faster
+      set cell [get_cells [$inst getName]]
+      replace_cell $cell [lindex [get_lib_cells $faster] 0]
+      lappend swapped [list $cell $master]
+    }
+    lassign [hold_figures] hold_after tns_after setup_after
+    if {$tns_after > $tns_before && $hold_after >= $hold_before && $setup_after >= min($setup_before, 5.0)} {
+      incr clock_swapped [llength $chain]
+      incr kept
+      puts [format "ECO: leaf %s, %d clock cells to SLVT, hold %.1f to %.1f ps, TNS %.1f to %.1f ps" \
+        $key [llength $chain] $hold_before $hold_after $tns_before $tns_after]
+    } else {
+      foreach entry $swapped {
+        lassign $entry cell master
+        replace_cell $cell [lindex [get_lib_cells $master] 0]
+      }
+    }
+  }
+  puts "ECO: clock round $round, [dict size $leaves] leaves tried, $kept kept"
+  if {!$kept} break
+}
+puts "ECO: $clock_swapped clock cells to SLVT for hold"
+
 # The swaps
 # The resizer removes the wires of every net on a cell that it swaps, which
 # left the first ECO database of route-6 with unrouted nets. This session
@@ -181,4 +276,6 @@ foreach swap $swaps {
 close $channel
 puts "ECO: [llength $swaps] cells of another flavour, $hold_swapped of them to RVT for hold and $slew_swapped to SLVT for slew"
 report_corner_slack $reports/eco_chosen_slack.txt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/eco_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.txt
 exec openroad -no_init -no_splash -exit -threads 8 -log $build/logs/eco_apply.log flow/eco_apply.tcl >@ stdout 2>@ stderr
