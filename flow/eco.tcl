@@ -157,29 +157,44 @@ for {set round 1} {$round <= 6} {incr round} {
   if {![dict size $picks]} break
 }
 
-# Hold at the capture clock
+# Hold at the clock
 # Where the data path has no cell left to slow, the capture flop's leaf is
-# clocked earlier instead. The LVT clock cells that serve only that leaf
-# (its buffer and the trim cells and repeaters ahead of it) go to SLVT,
-# which keeps their layout. Every flop on the leaf moves with it, so a leaf
-# is kept only where hold improves over the whole design and setup stays
-# above its margin. In run eco-3 the 33 FF endpoints left were the
-# sequencer's descriptor registers, behind a 100 ps chain of LVT trim cells.
+# clocked earlier, or else the launching flop's leaf later. The LVT clock
+# cells that serve only that leaf (its buffer and the trim cells and
+# repeaters ahead of it) go to SLVT or to RVT, which keeps their layout.
+# Every flop on the leaf moves with it, so a leaf is kept only where hold
+# improves over the whole design and setup stays above its margin. Leaves
+# with a port register, or with clock cells below them, are left alone, so
+# that port-register skew stays as routed. In run eco-3 the 33 FF endpoints
+# left were the sequencer's descriptor registers, behind a 100 ps chain of
+# LVT trim cells.
+set port_registers {}
+foreach pin [port_register_pins] {
+  dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+}
+
 proc leaf_chain {flop} {
+  set net [[[$::block findInst $flop] findITerm CLK] getNet]
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} continue
+    set sink [$term getInst]
+    set name [string map {\\ ""} [$sink getName]]
+    if {[dict exists $::port_registers $name]} {
+      return {}
+    }
+    if {![regexp {^(DF|SDF)} [[$sink getMaster] getName]] && ![string match clkload* $name]} {
+      return {}
+    }
+  }
   set chain {}
-  set iterm [[$::block findInst $flop] findITerm CLK]
-  set net [$iterm getNet]
   while {$net ne "NULL"} {
     set driver ""
-    set loads 0
     foreach term [$net getITerms] {
       if {[$term isOutputSignal]} {
         set driver [$term getInst]
-      } else {
-        incr loads
       }
     }
-    if {$driver eq "" || ![regexp {^(BUF|HB).*_ASAP7_75t_(L|SL)$} [[$driver getMaster] getName] -> base flavour]} break
+    if {$driver eq "" || ![regexp {^(BUF|HB).*_ASAP7_75t_(L|SL|R)$} [[$driver getMaster] getName] -> base flavour]} break
     if {$flavour eq "L"} {
       lappend chain $driver
     }
@@ -203,40 +218,45 @@ set clock_swapped 0
 set leaves_tried {}
 for {set round 1} {$round <= 4} {incr round} {
   sta::worst_slack_cmd max
-  set flops {}
+  set candidates {}
   foreach path_end [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max $hold_target] {
-    set instance [get_cells -of_objects [get_property $path_end endpoint]]
-    if {[regexp {^(DF|SDF)} [get_property $instance ref_name]]} {
-      dict set flops [get_full_name $instance] 1
+    set capture [get_cells -of_objects [get_property $path_end endpoint]]
+    set launch [get_cells -quiet -of_objects [get_property [lindex [get_property $path_end points] 0] pin]]
+    foreach {instance flavour} [list $capture SL $launch R] {
+      if {[llength $instance] && [regexp {^(DF|SDF)} [get_property $instance ref_name]]} {
+        lappend candidates [list [get_full_name $instance] $flavour]
+      }
     }
   }
   set leaves {}
-  foreach flop [dict keys $flops] {
+  foreach candidate $candidates {
+    lassign $candidate flop flavour
     set chain [leaf_chain [string map {[ \\[ ] \\]} $flop]]
     if {![llength $chain]} continue
-    set key [[lindex $chain end] getName]
-    if {[dict exists $leaves_tried $key]} continue
+    set key "[[lindex $chain end] getName] $flavour"
+    if {[dict exists $leaves_tried $key] || [dict exists $leaves $key]} continue
     dict set leaves $key $chain
   }
   if {![dict size $leaves]} break
   set kept 0
   foreach {key chain} $leaves {
     dict set leaves_tried $key 1
+    set flavour [lindex $key 1]
     lassign [hold_figures] hold_before tns_before setup_before
     set swapped {}
     foreach inst $chain {
       set master [[$inst getMaster] getName]
-      regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} faster
+      if {![regsub {_ASAP7_75t_L$} $master "_ASAP7_75t_$flavour" other]} continue
       set cell [get_cells [$inst getName]]
-      replace_cell $cell [lindex [get_lib_cells $faster] 0]
+      replace_cell $cell [lindex [get_lib_cells $other] 0]
       lappend swapped [list $cell $master]
     }
     lassign [hold_figures] hold_after tns_after setup_after
     if {$tns_after > $tns_before && $hold_after >= $hold_before && $setup_after >= min($setup_before, 5.0)} {
-      incr clock_swapped [llength $chain]
+      incr clock_swapped [llength $swapped]
       incr kept
-      puts [format "ECO: leaf %s, %d clock cells to SLVT, hold %.1f to %.1f ps, TNS %.1f to %.1f ps" \
-        $key [llength $chain] $hold_before $hold_after $tns_before $tns_after]
+      puts [format "ECO: leaf %s, %d clock cells to %s, hold %.1f to %.1f ps, TNS %.1f to %.1f ps" \
+        [lindex $key 0] [llength $swapped] $flavour $hold_before $hold_after $tns_before $tns_after]
     } else {
       foreach entry $swapped {
         lassign $entry cell master
@@ -247,7 +267,7 @@ for {set round 1} {$round <= 4} {incr round} {
   puts "ECO: clock round $round, [dict size $leaves] leaves tried, $kept kept"
   if {!$kept} break
 }
-puts "ECO: $clock_swapped clock cells to SLVT for hold"
+puts "ECO: $clock_swapped clock cells swapped for hold"
 
 # The swaps
 # The resizer removes the wires of every net on a cell that it swaps, which
