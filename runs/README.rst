@@ -299,3 +299,23 @@ figures and is written by ``signoff run --record``.
      - 0 routing markers, 0 DRC markers, LVS clean
      - 170,000 placed
      - 
+   * - ``cts-6``
+     - 39ad550, flow c5049b6 with the tree legalised before the trim (``cts-6.patch``)
+     - clock stage twice on ``route-6``'s placement; global route stopped in its first timing round
+     - -6.6 (SS)
+     - -0.013
+     - -1.1 FF
+     - 0 at the first global route
+     - not routed
+     - 3,297 trim cells and leaf buffers; flop spread 53.4 ps at SS
+     - 
+   * - ``eco-5``
+     - 39ad550, flow f8950d1
+     - ECO by flavour swaps on ``route-7``, now with clock-leaf swaps for hold (19 leaves faster, 8 slower) and flops in the slew swaps, every wire kept
+     - +5.6 (SS, route stage's extraction)
+     - 0
+     - +1.3 SS, -2.4 FF (3 endpoints)
+     - 0
+     - 0 router markers
+     - 196 cells swapped
+     - 
