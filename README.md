@@ -74,23 +74,31 @@ constrained paths, exceptions and goals (`runs/signoff-7.rst`).
 
 Open:
 
-- Hold and clock slew. Hold misses by 8.5 ps at SS and 16.3 ps at FF on 33
-  endpoints, and 72 clock pins are over the 60 ps slew limit at TT. Both
-  come from the sequencer's descriptor-register clock leaves, whose buffers
-  the clock stage left up to 34 um from their flops; routed, such a leaf
-  has 38 ps of wire delay at SS (`runs/route-7.rst`). The clock stage now
-  moves such buffers to their flops (`runs/cts-5.rst`).
-- Slew: 20 pins at SS need buffers, which the metal-free ECO stage cannot
-  add; its incremental router failed in `eco-1`. Global route now repairs
-  slew to 20% under the limit.
-- Setup with the current flow. Run `route-8`, the flow of c5049b6 with both
-  changes above, routes clean and passes routing, DRC and LVS too. Its
-  sign-off groups (`signoff-8`) show clock slew at TT down to 87.3 ps on 15
-  pins and 2 slew pins, but setup at SS at -13.1 ps, one port register
-  73 ps from the mean (limit 45.5) and FF hold missed on 121 endpoints. The
-  setup miss comes from a trim delay cell that legalisation moved 19 um
-  from the repeater it feeds (`runs/route-8.rst`). `route-7` stays the best
-  routed database, and the figures above are its own.
+- Hold and clock slew. On the GDS of `route-7` after `eco-3`, hold misses
+  by 8.5 ps at SS and 16.3 ps at FF on 33 endpoints, and 72 clock pins are
+  over the 60 ps slew limit at TT. Both come from the sequencer's
+  descriptor-register clock leaves: their trim delay cell was legalised on
+  the far side of an SRAM pin channel from the repeater that it feeds, and
+  their leaf buffers stand up to 34 um from their flops, on wires that the
+  router took on M3 (`runs/route-7.rst`, `runs/eco-5.rst`). The ECO stage
+  now also swaps the flavour of the clock cells that serve one failing
+  leaf: on the flow's extraction of `route-7` (run `eco-5`) hold is +1.3 ps
+  at SS and -2.4 ps at FF on 3 endpoints. The sign-off figures of that
+  database are those of the whole run `signoff-9`.
+- Slew: 12 pins at SS on the flow's extraction after `eco-5` (20 at
+  sign-off after `eco-3`) are driven by cells already in SLVT and need
+  buffers, which the metal-free ECO stage cannot add; its incremental
+  router failed in `eco-1`.
+- Clock stage. Run `route-8` moved leaf buffers to their flops (flow
+  c5049b6): clock slew at TT fell to 87.3 ps on 15 pins and slew pins to 2,
+  but setup missed by 13.1 ps at SS, one port register stood 73 ps from
+  the mean (limit 45.5) and FF hold missed on 121 endpoints
+  (`runs/route-8.rst`). The clock stage and global route are therefore
+  back to those of `route-7`. Trial `cts-6` legalises the tree before the
+  trim, which keeps every trim cell within 3.3 um of its place and cuts the
+  flop spread from 68.5 to 53.4 ps at SS, but moves the stall register 27 ps
+  from the port registers' mean; it is kept as `runs/cts-6.patch` and has
+  not been routed.
 - Cell count. The synthesized netlist is about three times the planned size,
   and 3% over the size check's bar of 144,000 cells (`signoff/pending`). The
   causes are in `runs/place-3.rst`.
@@ -100,10 +108,12 @@ Open:
   `signoff/pending`). Runs of the mutants check alone at 606b534, 2fe434d,
   ca76fc4, 439c980 and 8c9ea85 (the last two with signoff 1.6d) gave the
   same 13 of 20, with no survivor proved equivalent.
-- A single whole `signoff run`: every check has run on the GDS of
-  `route-7`, but in separate groups, and `make signoff` from a clean
-  checkout has not run. The figures of `runs/signoff.csv` are those of an
-  earlier run and have not been renewed with `--record`.
+- A single whole `signoff run` and `make signoff` from a clean checkout:
+  run `signoff-9` rebuilds every stage in an empty build folder and runs
+  the whole command with `--record` and `make checks`; until it is
+  recorded, the figures above come from sign-off groups run one at a time
+  (`runs/signoff-7.rst`) and `runs/signoff.csv` holds an earlier run's
+  figures.
 - The placer does not keep the units in the plan's bands (see
   `runs/place.png`); no regions constrain them.
 - `NUM_LANES` = 2 is not built, because two lanes miss the locked throughput
