@@ -216,6 +216,14 @@ TU of the beat on ``out_data`` and are constant over all of that TU's beats.
 The receiver may hold ``out_ready`` low at any time. ``out_valid``,
 ``out_last``, ``out_data`` and ``out_tu_*`` stay unchanged while a beat waits.
 
+``out_data`` and ``out_last`` change only when the next beat enters the east
+port's register. That happens at an edge after which ``out_valid`` is high,
+or at the end of a cycle with a stall event, and the beat then stays hidden
+through the stalled cycles that follow (see Stall below). Both keep their
+values between beats, and during a reset of the ``clk`` domain from the third
+edge after ``rst_n`` falls, except that ``out_last`` falls at that edge.
+``out_tu_*`` can change while ``out_valid`` is low.
+
 TUs leave in the order in which they arrived. Only TUs whose header and all
 data beats crossed the port give output.
 

@@ -153,6 +153,8 @@ module rdoq_tb;
   longint due_stalls[$];
   int due_beat = 0;
   bit due_offered = 1'b0;
+  bit east_known = 1'b0;
+  logic [192:0] east_before;
 
   // Latency and throughput
   int latency_by_size[int];
@@ -482,6 +484,7 @@ module rdoq_tb;
     logic [390:0] want;
     bit stall_event;
     bit misplaced;
+    logic [192:0] east_now;
     realtime edge_time;
     int line;
     int tu;
@@ -616,6 +619,18 @@ module rdoq_tb;
         end
       end
     end
+
+    // out_data and out_last change only with a beat that is offered at once or hidden by a stall. The
+    // pipeline runs on for two edges after rst_n falls, with stalls that the port no longer shows.
+    east_now = {out_last, out_data};
+    if (east_known && (rst_n || rst_low_edges > 3) && !out_valid && !last_stall_event && east_now !== east_before) begin
+      if (out_data !== east_before[191:0])
+        fail($sformatf("case %s: out_data changed with out_valid low and no stall%s", case_name, rst_n ? "" : ", in reset"));
+      else if (!(out_last === 1'b0 && (!rst_n || rst_high_edges <= 2)))
+        fail($sformatf("case %s: out_last changed with out_valid low and no stall", case_name));
+    end
+    east_known = powered_up;
+    east_before = east_now;
 
     // Held beat
     if (held_valid && rst_n) begin
