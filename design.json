@@ -36,7 +36,7 @@
   "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "rdoq_tb",
-    "files": ["tb/rdoq_tb.sv"],
+    "files": ["tb/rdoq_sram_models.sv", "tb/rdoq_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,

@@ -369,6 +369,27 @@ enabled read. Each wrapper therefore captures the read data in a register
 after every enabled read and holds it over stalls and idle cycles. SRAM
 enables are held low while ``scan_en`` is high.
 
+Each TU of N coefficients makes exactly these accesses, which set the SRAMs'
+share of the power:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - SRAM
+     - writes
+     - reads
+   * - the TU's coefficient buffer
+     - N/4, one per data beat
+     - N/2, since the sequencer and the backtrace each read every word once
+   * - each lane's survivor bank of the TU's parity
+     - N/4
+     - N/4 in the winner's lane, none in the other lanes
+
+Outside these accesses every SRAM stays disabled, in idle and stalled cycles
+alike. A TU that a reset drops makes only the accesses that it reached before
+the reset.
+
 Clocks, resets and test
 -----------------------
 

@@ -7,6 +7,7 @@ module rdoq_tb;
   localparam int RESET_CYCLES = 4;
   localparam int RING_RESET_CYCLES = 4;
   localparam int RING_BITS = 640;
+  localparam int LANES = 3;
   localparam int MAX_LATENCY_1024 = 2150;
   localparam int MAX_TU_CYCLES_1024 = 1040;
   localparam int DRAIN_CYCLES = 10000;
@@ -155,6 +156,13 @@ module rdoq_tb;
   bit due_offered = 1'b0;
   bit east_known = 1'b0;
   logic [192:0] east_before;
+
+  // SRAM accesses since the clk domain last left reset
+  longint coef_reads_base = 0;
+  longint coef_writes_base = 0;
+  longint surv_reads_base = 0;
+  longint surv_writes_base = 0;
+  int words_since_reset = 0;
 
   // Latency and throughput
   int latency_by_size[int];
@@ -456,6 +464,30 @@ module rdoq_tb;
     fail(text);
   endtask
 
+  // Each coefficient word is written once and read twice (trellis and backtrace). Each lane writes
+  // its survivors once, and the backtrace reads only the winner's bank, once per word.
+  task automatic check_sram_accesses(input string when);
+    longint coef_reads;
+    longint coef_writes;
+    longint surv_reads;
+    longint surv_writes;
+
+    coef_reads = rdoq_sram_counts::coef_reads - coef_reads_base;
+    coef_writes = rdoq_sram_counts::coef_writes - coef_writes_base;
+    surv_reads = rdoq_sram_counts::surv_reads - surv_reads_base;
+    surv_writes = rdoq_sram_counts::surv_writes - surv_writes_base;
+    $display("SRAM accesses %s for %0d words of TUs: coefficient buffers %0d writes and %0d reads, survivor banks %0d writes and %0d reads",
+             when, words_since_reset, coef_writes, coef_reads, surv_writes, surv_reads);
+    if (coef_writes != words_since_reset)
+      fail($sformatf("case %s: %0d coefficient-buffer writes %s, expected one per data beat, %0d", case_name, coef_writes, when, words_since_reset));
+    if (coef_reads != 2 * words_since_reset)
+      fail($sformatf("case %s: %0d coefficient-buffer reads %s, expected two per word, %0d", case_name, coef_reads, when, 2 * words_since_reset));
+    if (surv_writes != LANES * words_since_reset)
+      fail($sformatf("case %s: %0d survivor-bank writes %s, expected one per word and lane, %0d", case_name, surv_writes, when, LANES * words_since_reset));
+    if (surv_reads != words_since_reset)
+      fail($sformatf("case %s: %0d survivor-bank reads %s, expected one per word of the winner, %0d", case_name, surv_reads, when, words_since_reset));
+  endtask
+
   task automatic check_latency(input int tu, input longint latency);
     int size;
     int offset;
@@ -498,6 +530,12 @@ module rdoq_tb;
     if (!rst_n) begin
       rst_low_edges++;
       rst_high_edges = 0;
+      if (rst_low_edges == 1 && powered_up && !west_open && due_tu.size() == 0) check_sram_accesses("before a reset of the idle block");
+      coef_reads_base = rdoq_sram_counts::coef_reads;
+      coef_writes_base = rdoq_sram_counts::coef_writes;
+      surv_reads_base = rdoq_sram_counts::surv_reads;
+      surv_writes_base = rdoq_sram_counts::surv_writes;
+      words_since_reset = 0;
       if (rst_low_edges == 1) begin
         west_open = 1'b0;
         err_expected = 1'b0;
@@ -611,6 +649,7 @@ module rdoq_tb;
             due_beat = 0;
             due_offered = 1'b0;
             tus_out++;
+            if (rst_n) words_since_reset += tu_size[tu] / 4;
             if (rst_n && reset_unconfirmed) begin
               resets_confirmed++;
               reset_unconfirmed = 1'b0;
@@ -967,6 +1006,7 @@ module rdoq_tb;
 
     wait_drained();
     tick(300);
+    check_sram_accesses("since the last reset");
 
     if (test_name == "workload") begin
       if (first_beat_edges.size() < 6) fail($sformatf("only %0d TUs reached the east port; the interval needs six", first_beat_edges.size()));
