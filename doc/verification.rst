@@ -2,7 +2,9 @@ Rapakivi-RDOQ verification
 ==========================
 
 The top-level testbench (``tb/rdoq_tb.sv``) drives ``rdoq`` only through its
-ports and checks every output beat against the reference model. The model
+ports and checks every output beat against the reference model. It also
+counts the accesses at the SRAM macros' pins through its own models of the
+macros (``tb/rdoq_sram_models.sv``). The model
 (``model/rdoq_model.py``) computes the expected beats, and its generator
 (``model/gen_cases.py``) writes them with the stimulus into ``tests/cases/``.
 The bench reads those files at the start of a run and chooses its own gaps,
@@ -56,6 +58,37 @@ both Q1 candidates are 32767 and Q0 keeps 32766 and 32767. The saturation case
 carries one TU of each kind with lambda 50 and a cost shift of 8. The clipped
 level then costs less than level 0, so a parity 0 transition that wrongly took
 it would change the path.
+
+Checks beside the model
+-----------------------
+
+Besides the beats, their latency and the TU interval, every run checks the
+following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - check
+     - fails when
+   * - east port register
+     - ``out_data`` or ``out_last`` changes at an edge after which
+       ``out_valid`` is low, and the cycle that the edge ends had no stall
+       event. ``out_last`` may fall during a reset. The check starts when
+       the power-up reset ends and skips the first three edges of each later
+       reset, in which the pipeline still runs (``interface.rst``, Output
+       stream).
+   * - SRAM accesses
+     - the reads and writes of the coefficient buffers or the survivor banks
+       differ from the counts per TU of ``spec.rst`` (section SRAMs), summed
+       over the TUs that completed since the last reset. It is checked at the
+       end of every run and at each reset that finds the block idle.
+
+The bench's SRAM models read and write as the kit's models do in sign-off
+simulation, with X on the read data after a cycle without an enabled read,
+and add each enabled access to a count in the package
+``rdoq_sram_counts``. The netlists keep the macros under the same names, so
+the gate-level runs use these models and the same checks.
 
 Case files
 ----------
@@ -129,52 +162,53 @@ Mutants
 -------
 
 A mutant that survives the bench gets a better test, and the RTL is never
-changed to remove one. The survivors below cannot be seen at the ports, as
-far as the RTL was read; no proof was run. The sign-off command sets such
-mutants aside only when its own proof finishes, which it does not on this
-design, so the control draw of run ``bench-3`` catches 13 of 20 against a
-bar of 14 and stands in ``signoff/pending``.
+changed to remove one. The control draw of run ``bench-3`` caught 13 of 20,
+against a bar of 14, and stands in ``signoff/pending``. The two checks above
+were written for its survivors: the east port register check for the lost
+reset of ``out_last`` in ``rdoq_out``, and the SRAM access counts for the
+extra reads of the coefficient buffers and survivor banks. Neither check has
+been run yet, on the design or on a mutant, so no survivor is counted as
+caught here.
 
 .. list-table::
    :header-rows: 1
    :widths: 35 65
 
    * - mutant
-     - why no port sees it
+     - how it shows, or why neither a port nor an SRAM pin sees it
    * - ``rdoq_coef_buf``: read enable stuck at 1 in the SRAM request
-     - The buffer is read in every unstalled cycle without a write. The
+     - The buffer is read in every unstalled cycle without a write, which
+       the SRAM access counts show. The data is never used, because the
        sequencer and the backtrace keep their read address between their
-       own reads, so an extra read returns the word already held, and
-       the data of a buffer that neither of them owns is never selected.
+       own reads and a buffer that neither owns is never selected.
    * - ``rdoq``: survivor bank select stuck at 1 in a bank's read enable
-     - Both banks of the lane are read whenever the backtrace reads one.
-       Only the bank named by ``surv_rd_bank`` is selected, and a
-       write takes the SRAM port ahead of the read.
+     - Both banks of the lane are read whenever the backtrace reads one of
+       them in that lane, which the survivor read count shows for a TU of
+       the other parity that this lane wins. Only the bank named by
+       ``surv_rd_bank`` is selected.
    * - ``rdoq_seq``: ``read_req`` stuck at 1 in the buffer read enable
      - The sequencer reads each word of its buffer four times, once per
-       pair, at the same address, and no write reaches that buffer
-       while it is read.
+       pair, at the same address, which the SRAM access counts show.
+   * - ``rdoq_out``: lost reset of ``out_last``, and the same reset lost
+       in the logic of the head's record tag
+     - The head register then loads ``beat_data`` during a reset, so
+       ``out_data`` changes with ``out_valid`` low, which the east port
+       register check shows.
    * - ``rdoq_joint`` in lane 1: stage 3 gate open in every unstalled cycle
      - The stage loads in cycles without a pair, but the candidate stage
        after it loads only with a valid pair, so nothing it loads in
-       between is read.
+       between is read. Its registers reach no port and no SRAM pin.
+   * - ``rdoq_seq``: rate lookup line gate open in every unstalled cycle
+     - The line shifts in idle cycles, but its valid bits stay low, and
+       every user of its class, bank and last bit qualifies them with
+       ``lookup_valid``. The line reaches no port and no SRAM pin.
    * - ``rdoq_decide``: lost reset of the start flag
      - The flag is loaded from the step counter, which the reset clears
        at its first edge, so the flag is low again at the second edge, and
        the phase register that it feeds is reset throughout. Every reset
-       lasts at least 4 cycles.
-   * - ``rdoq_seq``: rate lookup line gate open in every unstalled cycle
-     - The line shifts in idle cycles, but its valid bits stay low, and
-       every user of its class, bank and last bit qualifies them with
-       ``lookup_valid``.
+       lasts at least 4 cycles, so no legal reset lets the flag start a
+       decision.
    * - ``rdoq_branch``: a rate bit of the level class 0 entry stuck at 0
-       in the Q0 index 2 lookup of state 0
+       in the Q0 index 2 lookup of state 0 (from the draw over all modules)
      - Q0 index 2 is min((z >> 1) + 1, 32767), at least 1, so level class 0
-       is never selected there.
-   * - ``rdoq_out``: lost reset of ``out_last``, and the same reset lost
-       in the logic of the head's record tag
-     - The head register then loads during reset, which changes
-       ``out_last``, ``out_data`` and ``out_tu_*`` only while
-       ``out_valid`` is low. The bench checks ``out_last`` low while
-       ``rst_n`` is low, which catches the first. The tag is loaded again
-       with the first beat after the reset.
+       is never selected there by any input.
