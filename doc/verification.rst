@@ -163,52 +163,65 @@ Mutants
 
 A mutant that survives the bench gets a better test, and the RTL is never
 changed to remove one. The control draw of run ``bench-3`` caught 13 of 20,
-against a bar of 14, and stands in ``signoff/pending``. The two checks above
-were written for its survivors: the east port register check for the lost
-reset of ``out_last`` in ``rdoq_out``, and the SRAM access counts for the
-extra reads of the coefficient buffers and survivor banks. Neither check has
-been run yet, on the design or on a mutant, so no survivor is counted as
-caught here.
+against a bar of 14. The two checks above were written for its survivors,
+and with them run ``so-mutants`` (signoff 1.6d, the same draw) catches 16 of
+20 control mutants and 29 of 30 over all modules. One mutant of the second
+draw was set aside by the command's own rule and redrawn.
 
 .. list-table::
    :header-rows: 1
    :widths: 35 65
 
    * - mutant
-     - how it shows, or why neither a port nor an SRAM pin sees it
-   * - ``rdoq_coef_buf``: read enable stuck at 1 in the SRAM request
-     - The buffer is read in every unstalled cycle without a write, which
-       the SRAM access counts show. The data is never used, because the
-       sequencer and the backtrace keep their read address between their
-       own reads and a buffer that neither owns is never selected.
-   * - ``rdoq``: survivor bank select stuck at 1 in a bank's read enable
-     - Both banks of the lane are read whenever the backtrace reads one of
-       them in that lane, which the survivor read count shows for a TU of
-       the other parity that this lane wins. Only the bank named by
-       ``surv_rd_bank`` is selected.
-   * - ``rdoq_seq``: ``read_req`` stuck at 1 in the buffer read enable
-     - The sequencer reads each word of its buffer four times, once per
-       pair, at the same address, which the SRAM access counts show.
-   * - ``rdoq_out``: lost reset of ``out_last``, and the same reset lost
-       in the logic of the head's record tag
-     - The head register then loads ``beat_data`` during a reset, so
-       ``out_data`` changes with ``out_valid`` low, which the east port
-       register check shows.
-   * - ``rdoq_joint`` in lane 1: stage 3 gate open in every unstalled cycle
-     - The stage loads in cycles without a pair, but the candidate stage
-       after it loads only with a valid pair, so nothing it loads in
-       between is read. Its registers reach no port and no SRAM pin.
-   * - ``rdoq_seq``: rate lookup line gate open in every unstalled cycle
-     - The line shifts in idle cycles, but its valid bits stay low, and
-       every user of its class, bank and last bit qualifies them with
-       ``lookup_valid``. The line reaches no port and no SRAM pin.
-   * - ``rdoq_decide``: lost reset of the start flag
-     - The flag is loaded from the step counter, which the reset clears
-       at its first edge, so the flag is low again at the second edge, and
-       the phase register that it feeds is reset throughout. Every reset
-       lasts at least 4 cycles, so no legal reset lets the flag start a
-       decision.
-   * - ``rdoq_branch``: a rate bit of the level class 0 entry stuck at 0
-       in the Q0 index 2 lookup of state 0 (from the draw over all modules)
-     - Q0 index 2 is min((z >> 1) + 1, 32767), at least 1, so level class 0
-       is never selected there by any input.
+     - result
+   * - 23, ``rdoq_coef_buf``: read enable stuck at 1 in the SRAM request
+     - Caught by the SRAM access counts in ``+test=proto``: 7,690
+       coefficient-buffer reads where 152 are due.
+   * - 91 and 103, ``rdoq``: survivor bank select stuck at 1 in a bank's
+       read enable
+     - Caught by the SRAM access counts in ``+test=proto``: 92 survivor-bank
+       reads where 76 are due, since the lane also reads the bank of the
+       other parity.
+   * - 101, ``rdoq_seq``: ``read_req`` stuck at 1 in the buffer read enable
+     - Caught by the SRAM access counts in ``+test=proto``: 248
+       coefficient-buffer reads where 152 are due.
+   * - 105, ``rdoq_out``: the reset lost in the logic of the head's record
+       tag
+     - Survives, and the east port register check misses it. The mutant
+       reloads only ``head_tag`` in a reset, not ``out_data`` or
+       ``out_last``. Both record registers load the same record during a
+       reset, so ``out_tu_*`` are the same whichever the tag. After the
+       reset the tag differs only until the first beat, and only while
+       ``out_valid`` is low, where ``out_tu_*`` may change. The design
+       itself shows the mutant's values whenever the tag was 0 before the
+       reset, so no port rule separates the two.
+   * - 106, ``rdoq_joint`` in lane 1: stage 3 gate open in every unstalled
+       cycle
+     - Survives. The stage loads in cycles without a pair, but the
+       candidate stage after it loads only with a valid pair, so nothing it
+       loads in between is read. Its registers reach no port and no SRAM
+       pin.
+   * - 108, ``rdoq_seq``: rate lookup line gate open in every unstalled
+       cycle
+     - Survives. The line shifts in idle cycles, but its valid bits stay
+       low, and every user of its class, bank and last bit qualifies them
+       with ``lookup_valid``. The line reaches no port and no SRAM pin.
+   * - 92, ``rdoq_decide``: lost reset of the start flag
+     - Survives. The flag is loaded from the step counter, which the reset
+       clears at its first edge, so the flag is low again at the second
+       edge, and the phase register that it feeds is reset throughout.
+       Every reset lasts at least 4 cycles, so no legal reset lets the
+       flag start a decision.
+   * - 27, ``rdoq_branch``: a rate bit of the level class 0 entry stuck at
+       0 in the Q0 index 2 lookup (draw over all modules)
+     - Survives. Q0 index 2 is min((z >> 1) + 1, 32767), at least 1, so
+       level class 0 is never selected there by any input.
+
+The east port register check was seen to fail once on a local change to
+``rdoq_out`` that drops the reset branch of the head register, so that it
+loads during a reset (``+test=reset_clk``: out_data changed with out_valid low
+and no stall, in reset). That change was not kept.
+
+Run ``so-bench`` passes every bench run on the RTL with both checks, in
+8.0 s of simulation for the eleven runs together, with 99.2% of lines and
+98.4% of branches covered. The gate-level runs were not made.
