@@ -2,7 +2,9 @@ Rapakivi-RDOQ verification
 ==========================
 
 The top-level testbench (``tb/rdoq_tb.sv``) drives ``rdoq`` only through its
-ports and checks every output beat against the reference model. The model
+ports and checks every output beat against the reference model. It also
+counts the accesses at the SRAM macros' pins through its own models of the
+macros (``tb/rdoq_sram_models.sv``). The model
 (``model/rdoq_model.py``) computes the expected beats, and its generator
 (``model/gen_cases.py``) writes them with the stimulus into ``tests/cases/``.
 The bench reads those files at the start of a run and chooses its own gaps,
@@ -56,6 +58,37 @@ both Q1 candidates are 32767 and Q0 keeps 32766 and 32767. The saturation case
 carries one TU of each kind with lambda 50 and a cost shift of 8. The clipped
 level then costs less than level 0, so a parity 0 transition that wrongly took
 it would change the path.
+
+Checks beside the model
+-----------------------
+
+Besides the beats, their latency and the TU interval, every run checks the
+following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - check
+     - fails when
+   * - east port register
+     - ``out_data`` or ``out_last`` changes at an edge after which
+       ``out_valid`` is low, and the cycle that the edge ends had no stall
+       event. ``out_last`` may fall during a reset. The check starts when
+       the power-up reset ends and skips the first three edges of each later
+       reset, in which the pipeline still runs (``interface.rst``, Output
+       stream).
+   * - SRAM accesses
+     - the reads and writes of the coefficient buffers or the survivor banks
+       differ from the counts per TU of ``spec.rst`` (section SRAMs), summed
+       over the TUs that completed since the last reset. It is checked at the
+       end of every run and at each reset that finds the block idle.
+
+The bench's SRAM models read and write as the kit's models do in sign-off
+simulation, with X on the read data after a cycle without an enabled read,
+and add each enabled access to a count in the package
+``rdoq_sram_counts``. The netlists keep the macros under the same names, so
+the gate-level runs use these models and the same checks.
 
 Case files
 ----------
@@ -129,52 +162,66 @@ Mutants
 -------
 
 A mutant that survives the bench gets a better test, and the RTL is never
-changed to remove one. The survivors below cannot be seen at the ports, as
-far as the RTL was read; no proof was run. The sign-off command sets such
-mutants aside only when its own proof finishes, which it does not on this
-design, so the control draw of run ``bench-3`` catches 13 of 20 against a
-bar of 14 and stands in ``signoff/pending``.
+changed to remove one. The control draw of run ``bench-3`` caught 13 of 20,
+against a bar of 14. The two checks above were written for its survivors,
+and with them run ``so-mutants`` (signoff 1.6d, the same draw) catches 16 of
+20 control mutants and 29 of 30 over all modules. One mutant of the second
+draw was set aside by the command's own rule and redrawn.
 
 .. list-table::
    :header-rows: 1
    :widths: 35 65
 
    * - mutant
-     - why no port sees it
-   * - ``rdoq_coef_buf``: read enable stuck at 1 in the SRAM request
-     - The buffer is read in every unstalled cycle without a write. The
-       sequencer and the backtrace keep their read address between their
-       own reads, so an extra read returns the word already held, and
-       the data of a buffer that neither of them owns is never selected.
-   * - ``rdoq``: survivor bank select stuck at 1 in a bank's read enable
-     - Both banks of the lane are read whenever the backtrace reads one.
-       Only the bank named by ``surv_rd_bank`` is selected, and a
-       write takes the SRAM port ahead of the read.
-   * - ``rdoq_seq``: ``read_req`` stuck at 1 in the buffer read enable
-     - The sequencer reads each word of its buffer four times, once per
-       pair, at the same address, and no write reaches that buffer
-       while it is read.
-   * - ``rdoq_joint`` in lane 1: stage 3 gate open in every unstalled cycle
-     - The stage loads in cycles without a pair, but the candidate stage
-       after it loads only with a valid pair, so nothing it loads in
-       between is read.
-   * - ``rdoq_decide``: lost reset of the start flag
-     - The flag is loaded from the step counter, which the reset clears
-       at its first edge, so the flag is low again at the second edge, and
-       the phase register that it feeds is reset throughout. Every reset
-       lasts at least 4 cycles.
-   * - ``rdoq_seq``: rate lookup line gate open in every unstalled cycle
-     - The line shifts in idle cycles, but its valid bits stay low, and
-       every user of its class, bank and last bit qualifies them with
-       ``lookup_valid``.
-   * - ``rdoq_branch``: a rate bit of the level class 0 entry stuck at 0
-       in the Q0 index 2 lookup of state 0
-     - Q0 index 2 is min((z >> 1) + 1, 32767), at least 1, so level class 0
-       is never selected there.
-   * - ``rdoq_out``: lost reset of ``out_last``, and the same reset lost
-       in the logic of the head's record tag
-     - The head register then loads during reset, which changes
-       ``out_last``, ``out_data`` and ``out_tu_*`` only while
-       ``out_valid`` is low. The bench checks ``out_last`` low while
-       ``rst_n`` is low, which catches the first. The tag is loaded again
-       with the first beat after the reset.
+     - result
+   * - 23, ``rdoq_coef_buf``: read enable stuck at 1 in the SRAM request
+     - Caught by the SRAM access counts in ``+test=proto``: 7,690
+       coefficient-buffer reads where 152 are due.
+   * - 91 and 103, ``rdoq``: survivor bank select stuck at 1 in a bank's
+       read enable
+     - Caught by the SRAM access counts in ``+test=proto``: 92 survivor-bank
+       reads where 76 are due, since the lane also reads the bank of the
+       other parity.
+   * - 101, ``rdoq_seq``: ``read_req`` stuck at 1 in the buffer read enable
+     - Caught by the SRAM access counts in ``+test=proto``: 248
+       coefficient-buffer reads where 152 are due.
+   * - 105, ``rdoq_out``: the reset lost in the logic of the head's record
+       tag
+     - Survives, and the east port register check misses it. The mutant
+       reloads only ``head_tag`` in a reset, not ``out_data`` or
+       ``out_last``. Both record registers load the same record during a
+       reset, so ``out_tu_*`` are the same whichever the tag. After the
+       reset the tag differs only until the first beat, and only while
+       ``out_valid`` is low, where ``out_tu_*`` may change. The design
+       itself shows the mutant's values whenever the tag was 0 before the
+       reset, so no port rule separates the two.
+   * - 106, ``rdoq_joint`` in lane 1: stage 3 gate open in every unstalled
+       cycle
+     - Survives. The stage loads in cycles without a pair, but the
+       candidate stage after it loads only with a valid pair, so nothing it
+       loads in between is read. Its registers reach no port and no SRAM
+       pin.
+   * - 108, ``rdoq_seq``: rate lookup line gate open in every unstalled
+       cycle
+     - Survives. The line shifts in idle cycles, but its valid bits stay
+       low, and every user of its class, bank and last bit qualifies them
+       with ``lookup_valid``. The line reaches no port and no SRAM pin.
+   * - 92, ``rdoq_decide``: lost reset of the start flag
+     - Survives. The flag is loaded from the step counter, which the reset
+       clears at its first edge, so the flag is low again at the second
+       edge, and the phase register that it feeds is reset throughout.
+       Every reset lasts at least 4 cycles, so no legal reset lets the
+       flag start a decision.
+   * - 27, ``rdoq_branch``: a rate bit of the level class 0 entry stuck at
+       0 in the Q0 index 2 lookup (draw over all modules)
+     - Survives. Q0 index 2 is min((z >> 1) + 1, 32767), at least 1, so
+       level class 0 is never selected there by any input.
+
+The east port register check was seen to fail once on a local change to
+``rdoq_out`` that drops the reset branch of the head register, so that it
+loads during a reset (``+test=reset_clk``: out_data changed with out_valid low
+and no stall, in reset). That change was not kept.
+
+Run ``so-bench`` passes every bench run on the RTL with both checks, in
+8.0 s of simulation for the eleven runs together, with 99.2% of lines and
+98.4% of branches covered. The gate-level runs were not made.
