@@ -164,7 +164,7 @@ Mutants
 A mutant that survives the bench gets a better test, and the RTL is never
 changed to remove one. The control draw of run ``bench-3`` caught 13 of 20,
 against a bar of 14. The two checks above were written for its survivors,
-and with them run ``so-mutants`` (signoff 1.6d, the same draw) catches 16 of
+and with them run ``bench-4`` (signoff 1.6d, the same draw) catches 16 of
 20 control mutants and 29 of 30 over all modules. One mutant of the second
 draw was set aside by the command's own rule and redrawn.
 

@@ -319,3 +319,13 @@ figures and is written by ``signoff run --record``.
      - 0 router markers
      - 196 cells swapped
      - 
+   * - ``bench-4``
+     - 39ad550, bench 8377840
+     - RTL bench with the SRAM access and east-register checks; mutants 16 of 20 control, 29 of 30 over all modules
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -31,7 +31,7 @@ route of `route-6` (flow 3098b65).
 | latency constant per TU size | L(N) = N + L0 | L0 = 64 in every run | `bench-3` (39ad550), again in `signoff-7` |
 | bit-exact against the model | all runs | 15 of 15 bench items on RTL; the bench passes on the synthesized and final netlists (gatesim, 22 of 22) | `signoff-7` (d271fbc) |
 | coverage | 90% lines and branches | 99.2% lines, 98.4% branches | `signoff-7` |
-| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 13 of 20 (pending) | `bench-3` (39ad550); control again at 2fe434d, ca76fc4 and, with signoff 1.6d, 439c980 and 8c9ea85 |
+| mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 16 of 20 | `bench-4` (bench 8377840, RTL 39ad550) |
 | cells | 48,000 planned, 96,000 ceiling, size bar 144,000 logic cells | 156,772 synthesized, 148,455 of them counted by the size check (buffers and ties aside); 169,914 placed cells at the end | `signoff-7` |
 | aspect ratio | 2.15 to 2.25 | 2.203 (356.9 by 162.0 um) | `signoff-7` |
 | starting utilization | 52% | 52.0% (60.8% final) | `signoff-7` (measure) |
@@ -102,12 +102,6 @@ Open:
 - Cell count. The synthesized netlist is about three times the planned size,
   and 3% over the size check's bar of 144,000 cells (`signoff/pending`). The
   causes are in `runs/place-3.rst`.
-- Mutants. The control draw catches 13 of 20 against 14. The seven
-  survivors change no port as far as the RTL was read, but the command's
-  proof does not finish on this design (`doc/verification.rst`,
-  `signoff/pending`). Runs of the mutants check alone at 606b534, 2fe434d,
-  ca76fc4, 439c980 and 8c9ea85 (the last two with signoff 1.6d) gave the
-  same 13 of 20, with no survivor proved equivalent.
 - A single whole `signoff run` and `make signoff` from a clean checkout:
   run `signoff-9` rebuilds every stage in an empty build folder and runs
   the whole command with `--record` and `make checks`; until it is
