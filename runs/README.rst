@@ -301,11 +301,11 @@ figures and is written by ``signoff run --record``.
      - 
    * - ``cts-6``
      - 39ad550, flow c5049b6 with the tree legalised before the trim (``cts-6.patch``)
-     - clock stage twice on ``route-6``'s placement; global route stopped in its first timing round
-     - -6.6 (SS)
-     - -0.013
-     - -1.1 FF
-     - 0 at the first global route
+     - clock stage twice on ``route-6``'s placement, then global route
+     - -6.6 (SS, clock stage); +0.1 (SS, global route)
+     - -0.013; 0
+     - -1.1 FF; +4.3 SS, +2.1 FF at global route
+     - 0
      - not routed
      - 3,297 trim cells and leaf buffers; flop spread 53.4 ps at SS
      - 

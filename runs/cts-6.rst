@@ -73,12 +73,27 @@ Results
 
 The spread falls by 15 ps at SS, since the trim now works from legal
 positions. One port register, the stall flop that takes ``out_ready``,
-moves 27 ps from the mean, against 45.5 ps allowed at sign-off. The global
-route of the second start had no overflow (26.9% usage) and its slew repair
-found 166 nets and added 266 buffers; it was stopped in its first timing
-round to free the memory that the router of ``signoff-9`` needed, so there
-are no global-route timing figures.
+moves 27 ps from the mean, against 45.5 ps allowed at sign-off.
 
-Not done: the global route to its end, the route, and any sign-off check.
-Before routing this, the stall flop's arrival needs a look, because a
-port-register outlier grew to 73 ps after routing in ``route-8``.
+Global route
+------------
+
+A first start of the global route was stopped in its first timing round to
+free the memory that the router of ``signoff-9`` needed. It was run again
+from the beginning beside the sign-off run of ``signoff-9``, and ended with
+setup met::
+
+    corner setup_wns setup_tns hold_wns hold_tns     (after round 1)
+    ss -47.6 -231.2 -19.6 -19.6
+    ff 196.3 0.0 -35.8 -95.1
+    corner setup_wns setup_tns hold_wns hold_tns     (stage end)
+    ss 0.1 0.0 4.3 0.0
+    ff 196.3 0.0 2.1 0.0
+
+No overflow, 26.9% usage, 1.31 m of wire. The slew repair found 166 nets
+and added 266 buffers. At the same stage ``route-8`` ended at -7.7 ps of
+setup and ``route-6`` (the global route of ``route-7``) at 0.0 ps.
+
+Not done: the route and any sign-off check. Before routing this, the stall
+flop's arrival needs a look, because a port-register outlier grew to 73 ps
+after routing in ``route-8``.

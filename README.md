@@ -97,8 +97,8 @@ Open:
   back to those of `route-7`. Trial `cts-6` legalises the tree before the
   trim, which keeps every trim cell within 3.3 um of its place and cuts the
   flop spread from 68.5 to 53.4 ps at SS, but moves the stall register 27 ps
-  from the port registers' mean; it is kept as `runs/cts-6.patch` and has
-  not been routed.
+  from the port registers' mean. Its global route meets setup (+0.1 ps at
+  SS). It is kept as `runs/cts-6.patch` and has not been routed.
 - Cell count. The synthesized netlist is about three times the planned size,
   and 3% over the size check's bar of 144,000 cells (`signoff/pending`). The
   causes are in `runs/place-3.rst`.
