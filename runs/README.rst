@@ -329,3 +329,13 @@ figures and is written by ``signoff run --record``.
      - 
      - 
      - 
+   * - ``signoff-9``
+     - 39ad550, b07a689 (``make signoff`` from a clean checkout of aa8fa64, resumed at the route stage)
+     - every stage from synthesis, the ECO of ``eco-5``, and one whole sign-off run with ``--record`` (signoff 1.6d): SIGNOFF OPEN, size, slack, clocks and electrical open; ``make checks`` passes
+     - +5.6 (SS, sign-off)
+     - 0
+     - +1.3 SS, +2.0 TT, -2.4 FF (3 endpoints), both modes
+     - 0
+     - 0 routing markers, 0 DRC markers, LVS clean
+     - 169,914 placed
+     - 25,137 cells, 57,816 die

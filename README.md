@@ -10,47 +10,48 @@ nine SRAM macros.
 The design is described in `doc/spec.rst` and its ports in
 `doc/interface.rst`.
 
-![Routed layout of run route-7 after the ECO stage: signal wires on M4
+![Routed layout of run route-7, the database of signoff-9: signal wires on M4
 (blue), M5 (orange), M6 (green) and M7 (purple) over the cells, SRAM macros
 dark grey](runs/route.png)
 
 ## Targets and measured results
 
-The design is not signed off. The GDS of run `route-7` is the detailed
-router's result with no markers left, and the ECO stage's threshold-flavour
-swaps on it (`eco-3`), which change no wire. Figures come from the sign-off
-command's groups on that GDS, each run on its own (`runs/signoff-7.rst`),
-and from the project's own checks, unless a row says otherwise. Run
-`route-7` is the RTL of 39ad550 with the flow of d271fbc, on the global
-route of `route-6` (flow 3098b65).
+The design is not signed off. Run `signoff-9` rebuilt every stage from a
+clean checkout (`make signoff`, commit b07a689) and ran the whole sign-off
+command once: `SIGNOFF OPEN`, with size, slack, clocks and electrical open
+and every other check passed (`runs/signoff-9.rst`). Its GDS is the
+detailed router's result with no markers left, the same database as run
+`route-7`, and the ECO stage's flavour swaps on it (`eco-5`), which change
+no wire. Figures come from that run and from the project's own checks
+after it, unless a row says otherwise.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| TU interval, 32x32 back to back | at most 1,040 cycles | 1,026 | `bench-3` (39ad550), again in `signoff-7` |
-| latency, 32x32, last input to first output | at most 2,150 cycles | 1,088 | `bench-3` (39ad550), again in `signoff-7` |
-| latency constant per TU size | L(N) = N + L0 | L0 = 64 in every run | `bench-3` (39ad550), again in `signoff-7` |
-| bit-exact against the model | all runs | 15 of 15 bench items on RTL; the bench passes on the synthesized and final netlists (gatesim, 22 of 22) | `signoff-7` (d271fbc) |
-| coverage | 90% lines and branches | 99.2% lines, 98.4% branches | `signoff-7` |
-| mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 16 of 20 | `bench-4` (bench 8377840, RTL 39ad550) |
-| cells | 48,000 planned, 96,000 ceiling, size bar 144,000 logic cells | 156,772 synthesized, 148,455 of them counted by the size check (buffers and ties aside); 169,914 placed cells at the end | `signoff-7` |
-| aspect ratio | 2.15 to 2.25 | 2.203 (356.9 by 162.0 um) | `signoff-7` |
-| starting utilization | 52% | 52.0% (60.8% final) | `signoff-7` (measure) |
-| SLVT share | at most 35% | 1.05% of cells (1,781) | `signoff-7` (measure) |
+| TU interval, 32x32 back to back | at most 1,040 cycles | 1,026 | `signoff-9` (b07a689) |
+| latency, 32x32, last input to first output | at most 2,150 cycles | 1,088 | `signoff-9` |
+| latency constant per TU size | L(N) = N + L0 | L0 = 64 in every run | `signoff-9` |
+| bit-exact against the model | all runs | 15 of 15 bench items on RTL; the bench passes on the synthesized and final netlists (gatesim, 22 of 22) | `signoff-9` |
+| coverage | 90% lines and branches | 99.2% lines, 98.4% branches | `signoff-9` |
+| mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 16 of 20 | `signoff-9`; first in `bench-4` |
+| cells | 48,000 planned, 96,000 ceiling, size bar 144,000 logic cells | 156,772 synthesized, 148,455 of them counted by the size check (buffers and ties aside); 169,914 placed cells at the end | `signoff-9` |
+| aspect ratio | 2.15 to 2.25 | 2.203 (356.9 by 162.0 um) | `signoff-9` |
+| starting utilization | 52% | 52.0% (60.8% final) | `signoff-9` (measure) |
+| SLVT share | at most 35% | 1.07% of cells (1,824) | `signoff-9` (measure) |
 | global route | no overflow, signals on M2 to M7 | 0 overflow, 26.5% usage (M2 51.7%), 1.30 m | `route-6` |
-| setup at SS 0.63 V 100 C, 5% OCV, 27 ps | 909 ps period | +5.6 ps at SS, +145.2 at TT, +191.9 at FF (func); met in shift | `signoff-7` |
-| hold at SS, TT and FF | no miss | -8.5 ps SS (1 endpoint), -10.3 ps TT (2), -16.3 ps FF (33, -0.10 ns in all), the same in shift | `signoff-7` |
-| slew, capacitance, fanout | Liberty and SDC limits | 20 pins over 0.32 ns at SS, worst 0.363 ns; 5 at FF | `signoff-7` |
-| clock insertion and skew, `clk` | small | 416.4 to 745.2 ps at SS over every clock pin (328.9 ps); flops 502.1 to 699.2 ps on the route stage's extraction, 68 ps spread after the clock stage | `signoff-7` (measure); `route-7`; `cts-4` |
-| clock edges and port-register skew | sign-off's limits | clock slew at TT up to 111.0 ps on 72 of 27,178 pins (limit 60 ps); port registers within 40.5 ps of their mean (limit 45.5 ps) | `signoff-7` |
-| stall net | one cycle, no exception | six copies, 221 loads; worst setup slack +11.5 ps (lane 1 copy, 47 loads) | `signoff-7` (measure) |
-| detailed route | no violation | no router marker after iteration 6 (4,452 after iteration 2) | `route-7` |
-| routing rules | the technology LEF's rules, no open or short | no marker, open or short | `signoff-7` |
-| DRC | the kit's deck, no class beyond a stock block's | no marker beyond the stock block's classes | `signoff-7` |
-| LVS | every pin on its net | every pin on its net | `signoff-7` |
-| static IR drop | 3% per rail | 0.85% | `signoff-7` |
-| power | reported | 146.5 mW at TT on the workload run (SRAMs 73.0 mW, clock 26.8 mW) | `signoff-7` |
-| scan shift through every chain | every chain shifts | 17 chains, 1,699 shift cycles, every chain arrives at its `scan_out` | `signoff-7` (make checks) |
-| four-state run after reset | no unknown control output | none unknown | `signoff-7` (make checks) |
+| setup at SS 0.63 V 100 C, 5% OCV, 27 ps | 909 ps period | +5.6 ps at SS, +145.8 at TT, +191.0 at FF (func); met in shift | `signoff-9` |
+| hold at SS, TT and FF | no miss | +1.3 ps SS, +2.0 ps TT, -2.4 ps FF (3 endpoints, -2.9 ps in all), the same in shift | `signoff-9` |
+| slew, capacitance, fanout | Liberty and SDC limits | 12 pins over 0.32 ns at SS, worst 0.362 ns; 5 at FF, worst 0.321 ns | `signoff-9` |
+| clock insertion and skew, `clk` | small | 416.4 to 705.6 ps at SS over every clock pin (289.2 ps), 241.8 to 408.1 ps at FF; 68 ps flop spread after the clock stage | `signoff-9` (measure); `cts-4` |
+| clock edges and port-register skew | sign-off's limits | clock slew at TT up to 110.9 ps on 72 of 27,178 pins (limit 60 ps); port registers within 40.5 ps of their mean (limit 45.5 ps) | `signoff-9` |
+| stall net | one cycle, no exception | six copies, 221 loads; worst setup slack +11.5 ps (lane 1 copy, 47 loads) | `signoff-9` (measure) |
+| detailed route | no violation | no router marker after iteration 6 (4,452 after iteration 2) | `signoff-9`, as in `route-7` |
+| routing rules | the technology LEF's rules, no open or short | no marker, open or short | `signoff-9` |
+| DRC | the kit's deck, no class beyond a stock block's | no marker beyond the stock block's classes | `signoff-9` |
+| LVS | every pin on its net | every pin on its net | `signoff-9` |
+| static IR drop | 3% per rail | 0.85% | `signoff-9` |
+| power | reported | 146.5 mW at TT on the workload run (SRAMs 73.0 mW, clock 26.8 mW) | `signoff-9` |
+| scan shift through every chain | every chain shifts | 17 chains, 1,699 shift cycles, every chain arrives at its `scan_out` | `signoff-9` (make checks) |
+| four-state run after reset | no unknown control output | none unknown | `signoff-9` (make checks) |
 
 ## Status
 
@@ -63,30 +64,30 @@ from a report, a review or a failing test.
 Closed: the specification and interface, the reference model and its cases,
 the full RTL at three lanes, the self-checking testbench (bit-exact, with the
 throughput and latency goals met, also on the synthesized and final
-netlists), coverage, the four-state and scan-shift scripts, constraints for
-both modes, the flow from synthesis to GDS and views, detailed routing with
-no marker left (`runs/route-7.rst`), a metal-free ECO stage
-(threshold-flavour swaps, `runs/eco-3.rst`), and the checks that passed on
-the GDS of `route-7`: routing, DRC, LVS, setup at every corner,
-port-register skew, equivalence, RTL match, structure, crossings,
-placement, grid, macros, power, IR drop, corners, parasitics, SDC,
-constrained paths, exceptions and goals (`runs/signoff-7.rst`).
+netlists, and with SRAM access and east-register checks), coverage,
+mutants, the four-state and scan-shift scripts, constraints for both
+modes, the flow from synthesis to GDS and views, detailed routing with no
+marker left, a metal-free ECO stage (flavour swaps of data-path and
+clock-leaf cells, `runs/eco-5.rst`), `make signoff` from a clean checkout
+with one whole run of the sign-off command (`runs/signoff-9.rst`), and the
+checks that passed in it: lock, design, bench, coverage, mutants, gatesim,
+equivalence, RTL match, structure, crossings, placement, macros, grid,
+routing, DRC, LVS, power, IR drop, corners, parasitics, SDC, constrained
+paths, exceptions, goals, setup at every corner and port-register skew.
 
-Open:
+Open (each with its figure and cause in `signoff/pending`):
 
-- Hold and clock slew. On the GDS of `route-7` after `eco-3`, hold misses
-  by 8.5 ps at SS and 16.3 ps at FF on 33 endpoints, and 72 clock pins are
-  over the 60 ps slew limit at TT. Both come from the sequencer's
-  descriptor-register clock leaves: their trim delay cell was legalised on
-  the far side of an SRAM pin channel from the repeater that it feeds, and
-  their leaf buffers stand up to 34 um from their flops, on wires that the
-  router took on M3 (`runs/route-7.rst`, `runs/eco-5.rst`). The ECO stage
-  now also swaps the flavour of the clock cells that serve one failing
-  leaf: on the flow's extraction of `route-7` (run `eco-5`) hold is +1.3 ps
-  at SS and -2.4 ps at FF on 3 endpoints. The sign-off figures of that
-  database are those of the whole run `signoff-9`.
-- Slew: 12 pins at SS on the flow's extraction after `eco-5` (20 at
-  sign-off after `eco-3`) are driven by cells already in SLVT and need
+- Hold at FF: -2.4 ps on 3 endpoints, the worst into the sequencer's
+  descriptor register `u_seq.desc[140]`, whose capture clock passes a trim
+  delay cell that legalisation put on the far side of an SRAM pin channel
+  from the repeater that it feeds (`runs/eco-5.rst`). The ECO stage's
+  clock-leaf swaps took FF hold from -16.3 ps on 33 endpoints to this, and
+  SS and TT hold from -8.5 and -10.3 ps to +1.3 and +2.0 ps.
+- Clock slew: 72 clock pins up to 110.9 ps at TT against 60 ps, on the
+  descriptor-register leaves, whose buffers stand up to 34 um from their
+  flops on wires that the router took on M3, since the global router gives
+  leaf clock nets the signal layers (`runs/signoff-9.rst`).
+- Slew: 12 pins at SS on two nets whose drivers are already SLVT need
   buffers, which the metal-free ECO stage cannot add; its incremental
   router failed in `eco-1`.
 - Clock stage. Run `route-8` moved leaf buffers to their flops (flow
@@ -94,20 +95,14 @@ Open:
   but setup missed by 13.1 ps at SS, one port register stood 73 ps from
   the mean (limit 45.5) and FF hold missed on 121 endpoints
   (`runs/route-8.rst`). The clock stage and global route are therefore
-  back to those of `route-7`. Trial `cts-6` legalises the tree before the
-  trim, which keeps every trim cell within 3.3 um of its place and cuts the
-  flop spread from 68.5 to 53.4 ps at SS, but moves the stall register 27 ps
+  those of `route-7`. Trial `cts-6` legalises the tree before the trim,
+  which keeps every trim cell within 3.3 um of its place and cuts the flop
+  spread from 68.5 to 53.4 ps at SS, but moves the stall register 27 ps
   from the port registers' mean. Its global route meets setup (+0.1 ps at
   SS). It is kept as `runs/cts-6.patch` and has not been routed.
 - Cell count. The synthesized netlist is about three times the planned size,
-  and 3% over the size check's bar of 144,000 cells (`signoff/pending`). The
-  causes are in `runs/place-3.rst`.
-- A single whole `signoff run` and `make signoff` from a clean checkout:
-  run `signoff-9` rebuilds every stage in an empty build folder and runs
-  the whole command with `--record` and `make checks`; until it is
-  recorded, the figures above come from sign-off groups run one at a time
-  (`runs/signoff-7.rst`) and `runs/signoff.csv` holds an earlier run's
-  figures.
+  and 3% over the size check's bar of 144,000 cells. The causes are in
+  `runs/place-3.rst`.
 - The placer does not keep the units in the plan's bands (see
   `runs/place.png`); no regions constrain them.
 - `NUM_LANES` = 2 is not built, because two lanes miss the locked throughput
