@@ -19,7 +19,7 @@ dark grey](runs/route.png)
 The design is not signed off. Run `signoff-9` rebuilt every stage from a
 clean checkout (`make signoff`, commit b07a689) and ran the whole sign-off
 command once: `SIGNOFF OPEN`, with size, slack, clocks and electrical open
-and every other check passed (`runs/signoff-9.rst`). Its GDS is the
+and every other check passed or not applicable (`runs/signoff-9.rst`). Its GDS is the
 detailed router's result with no markers left, the same database as run
 `route-7`, and the ECO stage's flavour swaps on it (`eco-5`), which change
 no wire. Figures come from that run and from the project's own checks
