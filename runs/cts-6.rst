@@ -94,8 +94,8 @@ No overflow, 26.9% usage, 1.31 m of wire. The slew repair found 166 nets
 and added 266 buffers. At the same stage ``route-8`` ended at -7.7 ps of
 setup and ``route-6`` (the global route of ``route-7``) at 0.0 ps.
 
-The route stage of the main flow was started on this global route at
-08:14, at 14 threads, and the first router iteration left 50,664 markers
+The route stage of the main flow was started on this global route,
+at 14 threads, and the first router iteration left 50,664 markers
 (48,886 in ``route-7``, 49,571 in ``route-8``). The run could not end
 within the working session, so no routed figure is recorded here.
 
