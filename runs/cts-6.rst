@@ -94,11 +94,22 @@ No overflow, 26.9% usage, 1.31 m of wire. The slew repair found 166 nets
 and added 266 buffers. At the same stage ``route-8`` ended at -7.7 ps of
 setup and ``route-6`` (the global route of ``route-7``) at 0.0 ps.
 
-The route stage of the main flow was started on this global route,
-at 14 threads, and the first router iteration left 50,664 markers
-(48,886 in ``route-7``, 49,571 in ``route-8``). The run could not end
-within the working session, so no routed figure is recorded here.
+The route stage of the main flow then ran on this global route at 14
+threads and ended with no markers after iteration 4 (50,664, 6,727,
+4,457, 102, 0). On the route stage's own extraction, before any ECO::
 
-Not done: the rest of the route and any sign-off check. Before routing this, the stall
+    corner setup_wns setup_tns hold_wns hold_tns
+    ss -11.1 -29.7 -2.9 -5.8
+    ff 190.1 0.0 -10.1 -65.1
+    clock pins 27187, worst slew 93.1 ps at g_coef[0].u_coef_buf.u_sram.select_macro[1]$_DFF_P_/CLK
+    port registers clk ss: 874, mean 549.5 ps, farthest 54.3 ps from it at u_stall.stall_lane[2]$_DFF_P_/CLK
+
+Against ``route-7`` at the same point (setup -3.2 ps, hold -20.1 SS and
+-20.8 FF, clock slew 113.8 ps), hold and clock slew are better and setup
+worse, and a stall register stands 54.3 ps from the port registers' mean,
+over the 45.5 ps that sign-off allows. The ECO, finish and sign-off stages
+were not run on it.
+
+Not done: the ECO stage and any sign-off check. Before routing this, the stall
 flop's arrival needs a look, because a port-register outlier grew to 73 ps
 after routing in ``route-8``.
