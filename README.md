@@ -99,7 +99,10 @@ Open (each with its figure and cause in `signoff/pending`):
   which keeps every trim cell within 3.3 um of its place and cuts the flop
   spread from 68.5 to 53.4 ps at SS, but moves the stall register 27 ps
   from the port registers' mean. Its global route meets setup (+0.1 ps at
-  SS). It is kept as `runs/cts-6.patch` and has not been routed.
+  SS). Routed, it has clock slew 93.1 ps and FF hold -10.1 ps but setup
+  -11.1 ps at SS and a stall register 54.3 ps from the port registers'
+  mean, on the flow's extraction before the ECO. It is kept as
+  `runs/cts-6.patch`.
 - Cell count. The synthesized netlist is about three times the planned size,
   and 3% over the size check's bar of 144,000 cells. The causes are in
   `runs/place-3.rst`.
