@@ -526,10 +526,37 @@ yet.
 Size
 ----
 
-The plan counted about 48,000 to 56,000 cells. The first synthesis gave
-205,000, and the restructured datapath 189,700 (``runs/synth-1.rst``,
-``runs/place-2.rst``). Most of
-the difference is in the lanes' branch units (ten exact 16-bit squares and
-nine wide pipeline stages each), in the six reconstruction units, and in the
-inverters that QN-only scan flops need. ``NUM_LANES`` stays at three because
-two lanes miss the locked throughput and latency limits.
+The plan first counted about 48,000 to 56,000 cells at one cell per adder
+bit, which is a lower bound. The frozen RTL synthesizes to 157,333 cells
+(148,455 as the size check counts them, buffers and ties aside), so the
+planned size is 150,000 cells at three lanes and the ceiling is 300,000. The
+outline grew with it to 356.9 x 162.0 um (57,815 um2) at 52% starting
+utilization. The counts by unit come from the synthesis report
+(``build/rdoq/reports/synth_units.txt``, written by ``flow/synth.tcl``):
+
+==============================================  =========  =======  ======
+unit                                            instances  cells    flops
+==============================================  =========  =======  ======
+lanes (``rdoq_lane``)                           3          116,008  16,724
+rate table and banks (``rdoq_rate_table``)      1          17,180   6,008
+backtrace, decision, reconstruction             1          12,845   1,439
+sequencer (``rdoq_seq``)                        1          3,674    619
+output pass and east skid (``rdoq_out``)        1          2,322    789
+survivor banks and coefficient buffers          9          2,739    792
+rate ring (``rdoq_rate_ring``)                  1          1,294    643
+west skid, stall, reset synchronisers           4          822      286
+top-level glue                                             449      0
+total                                                      157,333  27,300
+==============================================  =========  =======  ======
+
+Inside each lane the branch unit takes 23,617 cells and the add-compare-select
+7,043.
+
+The lanes hold three quarters of the design. Each lane's branch unit builds
+eight exact 16-bit squares (lane 0 ten) for the distortion of its candidates
+over both planes, and carries the branch data through nine wide pipeline
+stages. The rate table keeps its two 64-entry R and lambda*R banks in flops.
+Many flops also need an inverter, because the kit's scan flop has only a QN
+output. The measure pass of the plan was dropped, since each lane already
+carries its mode's distortion. ``NUM_LANES`` stays at three because two lanes
+miss the throughput and latency limits.

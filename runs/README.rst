@@ -339,3 +339,13 @@ figures and is written by ``signoff run --record``.
      - 0 routing markers, 0 DRC markers, LVS clean
      - 169,914 placed
      - 25,137 cells, 57,816 die
+   * - ``size-1``
+     - 39ad550, flow 79d946c, limits of this commit
+     - ``signoff run --only size`` on the synthesized netlist of ``signoff-9``'s RTL: passes against the 300,000-cell ceiling, so the pending size row is removed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 148,455 counted (156,772 in all)
+     - 

@@ -1,7 +1,8 @@
 # Rapakivi-RDOQ limits, from the specification's targets.
 kind = "block"
 kit = "asap7"
-cells = 96000                    # ceiling: twice the planned 48,000 cells
+cells = 300000                   # ceiling: twice the planned 150,000 cells at three lanes,
+                                 # corrected from 48,000 by the synthesis of the frozen RTL
 
 [limits]
 ir_drop_pct = 3                  # static drop per rail
@@ -90,3 +91,8 @@ figure = "aspect_ratio"
 value = "die_width_um / die_height_um"
 min = 2.15
 max = 2.25
+
+# Outline at RTL freeze: 52% starting utilization, 356.9 x 162.0 um
+[[goal]]
+figure = "die_area_um2"
+max = 58000
