@@ -120,7 +120,7 @@ The distortion of a level is E = (Cb - Cb')^2 + (Cr - Cr')^2, exact (at most
 Candidates
 ~~~~~~~~~~
 
-With a = |c|, z = (a*qs) >> qsh (0 when qsh >= 31). Each quantizer offers
+With a = abs(c), z = (a*qs) >> qsh (0 when qsh >= 31). Each quantizer offers
 three candidates, by index:
 
 .. list-table::
@@ -411,6 +411,78 @@ Full scan has sixteen chains on ``clk`` and one on ``ring_clk``, stitched by
 location after placement. The flow maps flops to DFFHQNx1 and swaps them for
 SDFHx1.
 
+Clock trees as built
+~~~~~~~~~~~~~~~~~~~~
+
+``clk`` enters on M5 at the middle of the north edge, and ``ring_clk`` 134 um
+further west, above the rate-table strip. Each gets an H-tree of LVT buffers
+(BUFx12 at the root, BUFx4 to BUFx12 below) from its port. The tree builder
+clusters sinks in groups of at most 20 within 40 um, and builds the tree
+below each clock gate on its own. On ``clk`` the top tree reaches the 256
+clock gates (ICGx1, one per register group, 258 after the builder copied two)
+and the 42 registers that have no gate. Clock wires are estimated on M5 and
+get a buffer every 40 um, because longer branches left clock pins with up to
+170 ps of slew at SS.
+
+The builder leaves the flops of gates with shallow subtrees early. A trim
+step therefore measures every flop's arrival at SS and puts delay cells
+(HB1 to HB4 and BUFx2, 22 to 72 ps each at SS) ahead of each leaf whose flops arrive more than
+11 ps before the 0.995 quantile of all flops. A leaf net that also drives
+clock cells first gets a buffer of its own for its flops. In run
+``signoff-9`` the flops arrived from 379.6 to 600.9 ps before the trim, the
+target was 558.1 ps, and the step added 3,185 delay cells and leaf buffers.
+
+The nine SRAM clock pins leave the net before the tree is built, since the
+builder would otherwise put them on a tree of their own, clocked far ahead of
+the flops around them. Each SRAM then gets a BUFx4 in its pin channel, fed
+from a net of the free-running part of the tree (reached from the port
+through buffers only, so that no SRAM sits behind a clock gate). The net is
+chosen so that the SRAM is clocked about 55 ps at FF ahead of the flops that
+launch into it, which covers the macro's 50 ps hold time without hold buffers
+on its inputs. The leads came out at 37.0 to 54.0 ps at FF.
+
+Arrivals in the build of run ``signoff-9`` (clock stage and route stage from
+the flow's own reports, the last column from the sign-off command and the
+project's measurement on the final layout):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - clock stage
+     - routed, before the ECO stage
+     - final layout
+   * - ``clk`` flops at SS
+     - 528.9 to 597.0 ps
+     - 502.1 to 699.2 ps
+     - not reported
+   * - ``clk`` SRAM clock pins at SS
+     - 453.5 to 489.3 ps
+     - 443.9 to 488.4 ps
+     - not reported
+   * - ``clk``, every clock pin
+     - not reported
+     - not reported
+     - 416.4 to 705.6 ps at SS, 241.8 to 408.1 ps at FF
+   * - ``clk`` mean flop arrival, SS and FF
+     - 551.5 and 319.5 ps
+     - 542.8 and 318.5 ps
+     - 542.7 and 318.5 ps
+   * - ``clk`` port registers at SS
+     - within 13.2 ps of their own mean (555.1 ps)
+     - within 34.6 ps of their own mean (540.6 ps)
+     - within 40.5 ps of the mean flop arrival (limit 45.5)
+   * - ``ring_clk`` flops at SS
+     - 188.8 to 196.2 ps
+     - 177.8 to 190.4 ps
+     - mean 181.8 ps
+
+The worst clock-pin slew on the final layout is 110.9 ps at TT, on 72 pins of
+the sequencer's descriptor-register leaves, against the 60 ps that sign-off
+allows. Their leaf buffers stand up to 34 um from the flops, on wires that the
+router took on M3. This is one of the open items of run ``signoff-9``.
+
 Unit interfaces
 ---------------
 
@@ -499,16 +571,76 @@ west toward the lanes, and the reconstruction units, mode decision and east
 skid fill the east end. ``flow/floorplan.tcl`` finds each macro by master and
 instance name and scales the plan's x positions to the core it computes.
 
-The outline follows from the synthesized area. The script sums the cell and
-macro area of the netlist, divides by the 52% starting utilization to get the
-core area, and solves for a die of aspect 2.2 with a 1.08 um core margin on
-every side. For the current netlist (189,700 cells, 33,264 um2 with the
-macros) that gives a die of 382.2 x 173.6 um, aspect 2.202 (run ``place-2``).
-The plan's 254 x 115 um assumed 48,000 cells.
+The outline follows from the synthesized area. The script first removes the
+fanout buffers that ABC put in, then sums the area of the cells and macros
+left, divides it by the 52% starting utilization to get the core area, and
+solves for a die of aspect 2.2 with a 2.16 um margin between die and core on
+every side. The margin is a whole number of rows and of M4 pitches, so an
+SRAM flush with the core edge has its pins on M4 tracks. The core is then
+rounded to whole rows (0.27 um) and sites (0.054 um). For the frozen RTL the
+floorplan of run ``signoff-9`` gives:
 
-Pins follow their interfaces: ``in_*`` on the west edge in bit order,
-``out_*`` on the east edge, and ``clk`` at the middle of the north edge with
-the other north ports beside it. Signals route on M1 to M7.
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - synthesized netlist
+     - 156,772 cells and 9 macros, from which the script removes 8,296
+       buffers
+   * - cells and macros left
+     - 148,485 instances, 28,907.8 um2
+   * - core
+     - 352.566 x 157.680 um (6,529 sites by 584 rows), 55,592.6 um2
+   * - die
+     - 356.886 x 162.000 um, 57,815.5 um2, aspect 2.203
+   * - utilization
+     - 52.0% at the start, 60.8% in the final layout
+
+The outline was locked with the limits at RTL freeze (at most 58,000 um2,
+aspect 2.15 to 2.25). The plan's 254 x 115 um had assumed 48,000 cells.
+
+The plan's x positions are set out on a 254 um core, so on this core they
+scale by 352.566 / 254 = 1.388. The macros then land as follows (lower left
+corners, run ``signoff-9``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 18 8 18
+
+   * - macros
+     - x (um)
+     - y (um)
+     - orient
+     - pin channel
+   * - coefficient buffers C0, C1, C2 (256x128, 16.72 x 84.0 um)
+     - 35.856, 60.588, 85.320
+     - 2.16 to 86.16
+     - MY
+     - 8 um east of each
+   * - survivor banks of lanes 0, 1, 2 (256x64, 16.72 x 42.0 um), parity 0
+       below parity 1
+     - 227.070, 251.802, 276.534
+     - 2.16 to 44.16 and 45.36 to 87.36
+     - R0
+     - 8 um west of each
+
+Each pin channel is a soft placement blockage, and rows within 1.08 um of a
+macro are cut. The macro sizes and pin positions are those of the kit's
+fakeram abstracts, so the outline and these positions are estimates until
+real SRAMs replace them.
+
+Pins follow their interfaces. The west and east pins are M4 shapes of
+0.192 x 0.024 um on the die edge, spread evenly over the core height: the 131
+``in_*`` pins in bit order from the south, about 1.19 um apart, and the 393
+``out_*`` pins about 0.40 um apart, ``out_valid``, ``out_ready`` and
+``out_last`` lowest, then ``out_data`` and the ``out_tu_*`` fields. The north
+pins are M5 shapes of 0.024 x 0.192 um. ``clk`` is at x = 178.4 um, the
+middle of the edge, with ``rst_n`` 2 um west of it and ``test_mode``,
+``scan_en`` and ``err_proto`` 2 to 4 um east. The ring ports and the scan
+ports of chain 16 sit at x = 43.8 to 50.8 um, above the rate-table strip.
+Each ``clk`` chain has its ``scan_in`` and ``scan_out`` above the 22 um
+stripe of flops that it covers. Signals and clocks route on M2 to M7.
 
 Power grid
 ----------
@@ -516,23 +648,48 @@ Power grid
 M1 and M2 carry the cell rails at the 0.54 um row pitch. Straps run on M5
 (0.12 um wide, 2.16 um pitch), M6 (0.288 um, 4.32 um) and M7 (0.544 um,
 8.64 um), and M8 and M9 form a mesh of 1.6 um straps at 21.6 um pitch that
-carries power only. The block's supply pins are on M9. The SRAMs' M4 supply
-stripes join the M5 straps. The M6 to M7 vias use a 0.078 um cut pitch and the
-M8 to M9 vias 0.114 um, because the kit's default via arrays break the deck's
-cut spacing there. The static drop limit is 3% per rail, with 7 mW for each
-256x128 macro and 4 mW for each 256x64 macro. No drop analysis has been run
-yet.
+carries power only. The block's supply pins are the M9 straps themselves: 16
+for VDD and 17 for VSS, each 1.6 um wide, running north to south over the
+core height. The SRAMs' M4 supply stripes join the M5 straps. The M6 to M7
+vias use a 0.078 um cut pitch and the M8 to M9 vias 0.114 um, because the
+kit's default via arrays break the deck's cut spacing there. The static drop
+limit is 3% per rail, with 7 mW for each 256x128 macro and 4 mW for each
+256x64 macro.
+
+Run ``signoff-9`` analysed the static drop on the final layout at TT (0.7 V),
+with the power of the workload run and ideal supplies on the M9 pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - power, workload run at TT
+     - 146.5 mW (SRAMs 73.0, clock tree 26.8, registers 31.3, combinational
+       logic 15.5)
+   * - worst drop on VDD
+     - 5.95 mV, 0.85% (limit 3%)
+   * - worst drop on VSS
+     - 5.28 mV, 0.75% (limit 3%)
+   * - place of the worst drop
+     - survivor bank ``g_lane[1].g_surv[0]``, near (260, 23) um
+
+The SRAM power comes from the typical-only fakeram model and the figures per
+macro above, so the power and the drop are estimates. The activity comes from
+a simulation without cell delays, so glitch power is left out. In a chip the
+drop of the chip's own grid up to these pins adds to the block's.
 
 Size
 ----
 
 The plan first counted about 48,000 to 56,000 cells at one cell per adder
-bit, which is a lower bound. The frozen RTL synthesizes to 157,333 cells
-(148,455 as the size check counts them, buffers and ties aside), so the
-planned size is 150,000 cells at three lanes and the ceiling is 300,000. The
-outline grew with it to 356.9 x 162.0 um (57,815 um2) at 52% starting
-utilization. The counts by unit come from the synthesis report
-(``build/rdoq/reports/synth_units.txt``, written by ``flow/synth.tcl``):
+bit, which is a lower bound. The frozen RTL synthesizes to a netlist of
+156,772 cells (148,455 as the size check counts them, buffers and ties
+aside, run ``signoff-9``), so the planned size is 150,000 cells at three
+lanes and the ceiling is 300,000. The outline grew with it to 356.9 x 162.0
+um (57,815 um2) at 52% starting utilization. The counts by unit come from
+the synthesis report (``build/rdoq/reports/synth_units.txt``, written by
+``flow/synth.tcl``), which counts 157,333 cells in all:
 
 ==============================================  =========  =======  ======
 unit                                            instances  cells    flops

@@ -70,19 +70,56 @@ $(BUILD)/final.inputs: $(BUILD)/$(FINISH_FROM).done FORCE
 $(BUILD)/final.done: $(BUILD)/final.inputs
 	$(call stage,finish,finish,FINISH_FROM=$(FINISH_FROM))
 
-# Hand-off views: abstract, netlist, parasitics and constraints first, then
-# the Liberty of each corner in a session of its own
-$(BUILD)/views/common.inputs: $(BUILD)/final.done FORCE
-	$(call digest,$(BUILD)/final.odb flow/views.tcl flow/rvt.tcl $(BACKEND_TCL))
-$(BUILD)/views/common.done: $(BUILD)/views/common.inputs
+# Hand-off views: abstract, netlist and parasitics first, then the SDC of
+# each mode and the Liberty of each corner, every one in a session of its own
+VIEWS = $(BUILD)/views
+VIEW_TCL = flow/views.tcl flow/rvt.tcl $(BACKEND_TCL) constraints/shift.sdc
+
+$(VIEWS)/common.inputs: $(BUILD)/final.done FORCE
+	$(call digest,$(BUILD)/final.odb $(VIEW_TCL))
+$(VIEWS)/common.done: $(VIEWS)/common.inputs
 	$(call stage,views,views_common,VIEW=common)
 
-$(BUILD)/views/%.inputs: $(BUILD)/views/common.done FORCE
-	$(call digest,$(BUILD)/final.odb $(BUILD)/views/rdoq.spef flow/views.tcl flow/rvt.tcl $(BACKEND_TCL))
-$(BUILD)/views/%.done: $(BUILD)/views/%.inputs
+$(VIEWS)/%.inputs: $(VIEWS)/common.done FORCE
+	$(call digest,$(BUILD)/final.odb $(VIEWS)/rdoq.spef $(VIEW_TCL))
+$(VIEWS)/%.done: $(VIEWS)/%.inputs
 	$(call stage,views,views_$*,VIEW=$*)
 
-$(BUILD)/views/views.done: $(BUILD)/views/common.done $(BUILD)/views/ss.done $(BUILD)/views/ff.done
+# Read-back: each view is read once by the tool that an integrator uses on
+# it, and a step runs again when its digest changes, as a stage does. The
+# scripts print PASS or FAIL lines, and the full output stays in the log.
+# $(call readback,NAME,COMMAND)
+READBACK_OPENROAD = openroad -no_init -no_splash -exit -threads 4
+READBACK_STA = sta -no_init -no_splash -exit -threads 4
+READBACK_PYTHON = $(or $(PYTHON_EXE),python3)
+define readback
+	@if cmp -s $< $@; then touch $@; else \
+	  mkdir -p $(BUILD)/logs; echo "$(2)"; \
+	  $(2) > $(BUILD)/logs/readback_$(1).log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|error)' $(BUILD)/logs/readback_$(1).log; \
+	  if [ $$status -eq 0 ]; then cp $< $@; else \
+	    echo "FAIL views $(1): exit status $$status, see $(BUILD)/logs/readback_$(1).log"; exit 1; fi; fi
+endef
+
+$(VIEWS)/readback_abstract.inputs: $(VIEWS)/common.done $(VIEWS)/ss.done $(VIEWS)/ff.done FORCE
+	$(call digest,$(VIEWS)/rdoq.lef $(VIEWS)/rdoq_ss.lib $(VIEWS)/rdoq_ff.lib scripts/views_abstract.tcl flow/kit.tcl flow/config.mk)
+$(VIEWS)/readback_abstract.done: $(VIEWS)/readback_abstract.inputs
+	$(call readback,abstract,$(READBACK_OPENROAD) scripts/views_abstract.tcl)
+
+$(VIEWS)/readback_gds.inputs: $(BUILD)/final.done $(VIEWS)/common.done FORCE
+	$(call digest,$(BUILD)/final.gds $(VIEWS)/rdoq.lef scripts/views_gds.py flow/config.mk)
+$(VIEWS)/readback_gds.done: $(VIEWS)/readback_gds.inputs
+	$(call readback,gds,$(READBACK_PYTHON) scripts/views_gds.py --gds $(BUILD)/final.gds --lef $(VIEWS)/rdoq.lef \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --top rdoq)
+
+$(VIEWS)/readback_parasitics.inputs: $(VIEWS)/common.done FORCE
+	$(call digest,$(VIEWS)/rdoq.v $(VIEWS)/rdoq.spef scripts/views_parasitics.tcl flow/kit.tcl flow/rvt.tcl flow/config.mk)
+$(VIEWS)/readback_parasitics.done: $(VIEWS)/readback_parasitics.inputs
+	$(call readback,parasitics,$(READBACK_STA) scripts/views_parasitics.tcl)
+
+READBACKS = abstract gds parasitics
+$(VIEWS)/views.done: $(foreach view,common func shift ss ff,$(VIEWS)/$(view).done) \
+                     $(foreach check,$(READBACKS),$(VIEWS)/readback_$(check).done)
 	touch $@
 
 # Sign-off from a clean build: every stage again from synthesis, then the

@@ -1,4 +1,4 @@
-# Hand-off views of the final layout, one kind per session (VIEW = common, ss or ff)
+# Hand-off views of the final layout, one kind per session (VIEW = common, func, shift, ss or ff)
 source flow/kit.tcl
 source flow/rvt.tcl
 
@@ -7,7 +7,7 @@ set views $build/views
 file mkdir $views
 set ::clock_tree_built 1
 
-# Abstract, netlist, parasitics and constraints, at the slow corner
+# Abstract, netlist and parasitics, at the slow corner
 if {$view eq "common"} {
   set ::env(CORNERS) ss
   read_kit_libs
@@ -19,9 +19,20 @@ if {$view eq "common"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $views/$top.spef
-  read_constraints constraints/func.sdc
+  exit
+}
+
+# Constraints of one mode, with the port budgets fixed to this layout's
+# mean clock arrival at the slow corner
+if {$view in {func shift}} {
+  set ::env(CORNERS) ss
+  read_kit_libs
+  read_rvt_libs
+  read_db $build/final.odb
+  read_spef $views/$top.spef
+  read_constraints constraints/$view.sdc
   set_propagated_clock [all_clocks]
-  write_sdc -no_timestamp $views/$top.sdc
+  write_sdc -no_timestamp $views/${top}_$view.sdc
   exit
 }
 
@@ -30,7 +41,7 @@ if {$view eq "common"} {
 # functional SDC without its set_driving_cell, which write_timing_model
 # would otherwise count into every arc.
 if {$view ni {ss ff}} {
-  error "VIEW must be common, ss or ff, not $view"
+  error "VIEW must be common, func, shift, ss or ff, not $view"
 }
 set ::env(CORNERS) $view
 read_kit_libs
