@@ -349,3 +349,23 @@ figures and is written by ``signoff run --record``.
      - 
      - 148,455 counted (156,772 in all)
      - 
+   * - ``place-4``
+     - 39ad550, placed database of ``signoff-9``
+     - detailed placement, no stage run; picture with units coloured, unit spread in x against the plan's bands
+     - -2.8
+     - -0.015
+     - not timed (ideal clocks)
+     - not routed
+     - not routed
+     - 155,790 placed (taps aside)
+     - 32,084
+   * - ``views-1``
+     - 39ad550, views stage after 41550a2
+     - views of ``signoff-9`` read back (abstract and Liberty in OpenROAD, GDS in KLayout, netlist and SPEF in OpenSTA): all pass, each fails on a bad copy; SDC of both modes; Liberty port slack against sign-off's, output hold up to 290 ps optimistic
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
