@@ -41,6 +41,284 @@ clock_tree_synthesis \
   -balance_levels \
   -repair_clock_nets
 
+# Clock cells and where they stand, for the legalisation report
+proc clock_cell_places {} {
+  set places {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+        dict set places [$inst getName] [$inst getLocation]
+      }
+    }
+  }
+  return $places
+}
+
+proc report_clock_cell_moves {before file} {
+  set channel [open $file w]
+  puts $channel "cell master from_x from_y to_x to_y moved_um"
+  set moves {}
+  foreach {name place} $before {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} continue
+    lassign $place x0 y0
+    lassign [$inst getLocation] x1 y1
+    set moved [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($::dbu)}]
+    if {$moved > 2.0} {
+      lappend moves [list $name [[$inst getMaster] getName] [expr {$x0 / double($::dbu)}] [expr {$y0 / double($::dbu)}] \
+        [expr {$x1 / double($::dbu)}] [expr {$y1 / double($::dbu)}] $moved]
+    }
+  }
+  foreach move [lsort -real -decreasing -index 6 $moves] {
+    puts $channel [format "%s %s %.1f %.1f %.1f %.1f %.1f" {*}$move]
+  }
+  close $channel
+  puts "clock cells moved over 2 um by legalisation: [llength $moves]"
+}
+
+# Keep-out boxes
+# Each SRAM and the pin channel beside it form one box that no tree cell
+# should stand in. The tree builder moves the H-tree points that fall on a
+# macro to the macro's edge, which is often its pin channel, and the
+# descriptor registers' leaf buffers stood there, east of the first
+# coefficient buffer, up to 38 um from their flops west of it. Their leaf
+# wires ran round the macro on M3 (runs route-7, signoff-9).
+set keepouts {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Each SRAM joins the channel that touches it.
+set merged 1
+while {$merged} {
+  set merged 0
+  set result {}
+  foreach box $keepouts {
+    set joined 0
+    for {set index 0} {$index < [llength $result]} {incr index} {
+      lassign [lindex $result $index] x0 y0 x1 y1
+      lassign $box a0 b0 a1 b1
+      if {$a0 <= $x1 && $a1 >= $x0 && $b0 <= $y1 && $b1 >= $y0} {
+        lset result $index [list [expr {min($x0, $a0)}] [expr {min($y0, $b0)}] [expr {max($x1, $a1)}] [expr {max($y1, $b1)}]]
+        set joined 1
+        set merged 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend result $box
+    }
+  }
+  set keepouts $result
+}
+
+puts "clock tree: [llength $keepouts] macro keep-out boxes"
+foreach box $keepouts {
+  puts [format "  keep-out %.1f %.1f %.1f %.1f" {*}[lmap value $box {expr {$value / double($dbu)}}]]
+}
+
+proc keepout_at {x y} {
+  foreach box $::keepouts {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      return $box
+    }
+  }
+  return ""
+}
+
+proc box_hits_keepout {x0 y0 x1 y1} {
+  foreach box $::keepouts {
+    lassign $box a0 b0 a1 b1
+    if {$x0 < $a1 && $x1 > $a0 && $y0 < $b1 && $y1 > $b0} {
+      return $box
+    }
+  }
+  return ""
+}
+
+# Recursive cut of a leaf's flops into groups of at most 20 um half
+# perimeter that no keep-out box lies between. A group across a macro is
+# cut at the macro's centre, any other along its longer side.
+set leaf_reach [expr {20 * $dbu}]
+proc flop_groups {flops} {
+  set xs {}
+  set ys {}
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set y1 [tcl::mathfunc::max {*}$ys]
+  set box [box_hits_keepout $x0 $y0 $x1 $y1]
+  if {[llength $flops] < 2 || ($box eq "" && $x1 - $x0 + $y1 - $y0 <= $::leaf_reach)} {
+    return [list $flops]
+  }
+  set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 0 : 1}]
+  set cut ""
+  if {$box ne ""} {
+    lassign $box a0 b0 a1 b1
+    if {$x0 < $a0 && $x1 > $a1} {
+      set axis 0
+      set cut [expr {($a0 + $a1) / 2}]
+    } elseif {$y0 < $b0 && $y1 > $b1} {
+      set axis 1
+      set cut [expr {($b0 + $b1) / 2}]
+    }
+  }
+  set sorted [lsort -integer -index 1 [lmap flop $flops {list $flop [lindex [$flop getLocation] $axis]}]]
+  if {$cut eq ""} {
+    set half [expr {[llength $sorted] / 2}]
+    set low [lrange $sorted 0 [expr {$half - 1}]]
+    set high [lrange $sorted $half end]
+  } else {
+    set low {}
+    set high {}
+    foreach entry $sorted {
+      if {[lindex $entry 1] < $cut} {lappend low $entry} else {lappend high $entry}
+    }
+    if {![llength $low] || ![llength $high]} {
+      set half [expr {[llength $sorted] / 2}]
+      set low [lrange $sorted 0 [expr {$half - 1}]]
+      set high [lrange $sorted $half end]
+    }
+  }
+  return [concat [flop_groups [lmap entry $low {lindex $entry 0}]] [flop_groups [lmap entry $high {lindex $entry 0}]]]
+}
+
+proc centre_of {insts} {
+  set x 0.0
+  set y 0.0
+  foreach inst $insts {
+    lassign [$inst getLocation] inst_x inst_y
+    set x [expr {$x + double($inst_x) / [llength $insts]}]
+    set y [expr {$y + double($inst_y) / [llength $insts]}]
+  }
+  return [list [expr {int($x)}] [expr {int($y)}]]
+}
+
+# Leaf buffers by flop group
+# Every leaf net of a tree buffer is cut into compact groups of flops. The
+# largest group keeps the buffer, moved to its centre with the dummy loads
+# that balance it, and each other group gets a copy of the buffer at its
+# own centre, on the same input net. The long wires are then the ones into
+# the leaf buffers, which are clock nets above the leaves and get the clock
+# layers, M4 to M7, in the global route.
+set leaf_nets 0
+set leaf_copies 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set flops {}
+  set dummies {}
+  set other 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[string match *DF* $master]} {
+      lappend flops $inst
+    } elseif {[string match clkload* [$inst getName]]} {
+      lappend dummies $inst
+    } else {
+      set other 1
+    }
+  }
+  if {$driver eq "" || $other || ![llength $flops]} continue
+  if {![string match BUF* [[$driver getMaster] getName]]} continue
+  set input [[$driver findITerm A] getNet]
+  set groups [lsort -decreasing -command {apply {{a b} {expr {[llength $a] - [llength $b]}}}} [flop_groups $flops]]
+  foreach inst [concat [list $driver] $dummies] {
+    $inst setLocation {*}[centre_of [lindex $groups 0]]
+  }
+  incr leaf_nets
+  foreach group [lrange $groups 1 end] {
+    set name "clock_leaf_group_$leaf_copies"
+    set copy [odb::dbInst_create $block [$driver getMaster] $name]
+    set leaf [odb::dbNet_create $block "${name}_clk"]
+    $leaf setSigType CLOCK
+    [$copy findITerm A] connect $input
+    [$copy findITerm Y] connect $leaf
+    foreach flop $group {
+      set iterm [$flop findITerm CLK]
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    $copy setLocation {*}[centre_of $group]
+    $copy setPlacementStatus PLACED
+    incr leaf_copies
+  }
+}
+puts "clock tree: $leaf_nets leaf nets, $leaf_copies leaf buffers added for flop groups"
+
+# Tree cells out of the keep-out boxes
+# A clock cell inside a box goes to the box edge that is nearest to the
+# centre of its input driver and its loads, so that it stays on the path
+# of its wires. The later legalisation then only has to step it onto a row.
+proc clear_keepouts {} {
+  set moved 0
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [string match *_clk_tap [$inst getName]]} continue
+      lassign [$inst getLocation] x y
+      set box [keepout_at $x $y]
+      if {$box eq ""} continue
+      set ends {}
+      foreach load [$net getITerms] {
+        if {$load ne $iterm} {
+          lappend ends [$load getInst]
+        }
+      }
+      foreach input [$inst getITerms] {
+        if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+        foreach source [[$input getNet] getITerms] {
+          if {[$source isOutputSignal]} {
+            lappend ends [$source getInst]
+          }
+        }
+      }
+      lassign [centre_of $ends] centre_x centre_y
+      lassign $box x0 y0 x1 y1
+      set width [$master getWidth]
+      set height [$master getHeight]
+      set best ""
+      foreach place [list [list [expr {$x0 - $width - 500}] $y] [list [expr {$x1 + 500}] $y] \
+                          [list $x [expr {$y1 + 500}]] [list $x [expr {$y0 - $height - 500}]]] {
+        lassign $place place_x place_y
+        set core [$::block getCoreArea]
+        if {$place_x < [$core xMin] || $place_x + $width > [$core xMax] || $place_y < [$core yMin] || $place_y + $height > [$core yMax]} continue
+        set cost [expr {abs($place_x - $x) + abs($place_y - $y) + abs($place_x - $centre_x) + abs($place_y - $centre_y)}]
+        if {$best eq "" || $cost < [lindex $best 1]} {
+          set best [list $place $cost]
+        }
+      }
+      if {$best eq ""} {
+        error "no place out of the keep-out box for [$inst getName]"
+      }
+      $inst setLocation {*}[lindex $best 0]
+      incr moved
+    }
+  }
+  puts "clock tree: $moved clock cells moved out of the SRAM keep-out boxes"
+}
+clear_keepouts
+
 # Long clock wires
 # The tree builder hangs small, spread-out groups of flops straight on its
 # branch nets, with wires of 100 um and more, and their clock pins then see
@@ -48,6 +326,16 @@ clock_tree_synthesis \
 # clock pin under the 60 ps that signoff allows at TT. At 60 um, 13 pins were
 # still up to 63 ps.
 repair_clock_nets -max_wire_length 40
+clear_keepouts
+
+# The moved leaf buffers and the repeaters just added stand where the wire
+# needed them, some inside the SRAM pin channels, which have no free sites.
+# They are legalised before the trim cells below go in beside them. Left
+# to the last legalisation, a trim cell and the repeater that it feeds were
+# put on opposite sides of a channel, 19 um apart (run route-8).
+set clock_places [clock_cell_places]
+detailed_placement
+report_clock_cell_moves $clock_places $reports/cts_clock_moves_tree.txt
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -93,7 +381,13 @@ proc trim_points {} {
           }
         }
       }
-      if {[llength $flops] && $driver ne ""} {
+      # The stall registers launch the one-cycle paths to every clock-gate
+      # enable, whose gates sit high in the tree and are clocked about
+      # 290 ps before the flops. A trim there cost those paths 40 ps of
+      # setup (27 ps short at SS in trial cts-7), so the stall leaves keep
+      # their own arrival, which is within the port-register skew bar.
+      set stall [lsearch -glob [lmap flop $flops {$flop getName}] u_stall.*]
+      if {[llength $flops] && $driver ne "" && $stall < 0} {
         dict set points $net [list $driver $pure $flops]
       }
     }
@@ -193,6 +487,7 @@ for {set round 0} {$round < 2} {incr round} {
   sta::worst_slack_cmd max
 }
 puts "clock trim: $trimmed delay cells and leaf buffers"
+
 
 proc pin_location {iterm} {
   set box [$iterm getBBox]
@@ -347,7 +642,10 @@ foreach entry $srams {
 }
 close $report
 puts [exec cat $reports/cts_sram_taps.txt]
+clear_keepouts
+set clock_places [clock_cell_places]
 detailed_placement
+report_clock_cell_moves $clock_places $reports/cts_clock_moves_taps.txt
 
 # Clock tree reports before repair
 report_cts -out_file $reports/cts_tree.txt
@@ -364,8 +662,25 @@ estimate_parasitics -placement
 # Timing repair at both corners
 repair_design
 repair_both_corners
+set clock_places [clock_cell_places]
 detailed_placement
+report_clock_cell_moves $clock_places $reports/cts_clock_moves_repair.txt
 check_placement -verbose
+
+# Clock cells in the keep-out boxes, SRAM clock taps aside
+set inside {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] || [[$inst getMaster] isBlock] || [string match *_clk_tap [$inst getName]]} continue
+    if {[keepout_at {*}[$inst getLocation]] ne ""} {
+      lappend inside [$inst getName]
+    }
+  }
+}
+puts "clock tree: [llength $inside] clock cells in the SRAM keep-out boxes [lrange $inside 0 19]"
+
 global_connect
 check_supplies
 save_stage 6_cts.odb

@@ -19,8 +19,11 @@ pin_access
 global_route_clean $reports/grt_congestion.rpt -congestion_iterations 100
 
 # Repair on global-route parasitics
+# Slew is repaired to 20% under the limit. Routed, the worst of the nets that
+# this repair had left under the limit came out 13% over it (0.363 ns at SS,
+# 22 pins, run signoff-6).
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 20
 global_route -start_incremental
 detailed_placement
 global_route_clean $reports/grt_congestion_design.rpt -end_incremental

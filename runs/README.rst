@@ -369,3 +369,73 @@ figures and is written by ``signoff run --record``.
      - 
      - 
      - 
+   * - ``cts-7``
+     - 39ad550, flow 41550a2 with cts-6 and leaf groups
+     - clock stage: 784 leaf buffers for flop groups, tree cells out of the SRAM boxes; spread 46.6 ps SS before repair, setup lost on stall-register paths
+     - -27.0 (SS, placement)
+     - -0.616
+     - -1.8 FF
+     - 
+     - 
+     - 
+     - 
+   * - ``cts-8``
+     - as cts-7, boxes merged across 3 um gaps
+     - clock stage stopped after the trim: tree buffers moved up to 37 um, latest flop 699.7 ps at SS, 6,519 trim cells
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``cts-9``
+     - as cts-7, stall leaves not trimmed
+     - clock stage adopted by the flow: spread 55.2 ps SS (30.0 FF), port registers within 34.9 ps, 127 clock cells in pin channels
+     - -2.6 (SS, placement)
+     - -0.024
+     - -1.1 FF
+     - 
+     - 
+     - 
+     - 
+   * - ``cts-10``
+     - as cts-9 without -balance_levels
+     - clock stage, stopped in the repair: the trim range and cell count equal those of cts-9
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``cts-11``
+     - as cts-9, channels hard in the stage's legalisations
+     - clock stage stopped: DPL-0036 on a tree buffer between two stacked survivor banks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``cts-12``
+     - as cts-11, stacked banks joined, boxes to the die edge
+     - clock stage stopped after the trim: latest flop 848.0 ps at SS, 11,625 trim cells
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``place-5``
+     - 39ad550, inclusive region for the 384 descriptor-register flops
+     - global placement diverged twice (GPL-0305); no region in the flow
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
