@@ -424,11 +424,24 @@ and the 42 registers that have no gate. Clock wires are estimated on M5 and
 get a buffer every 40 um, because longer branches left clock pins with up to
 170 ps of slew at SS.
 
+Every leaf net is then cut into groups of flops no wider than 20 um in half
+perimeter, with no SRAM or pin channel between them, and each group gets a
+leaf buffer at its centre, a copy of the original on the same input net. The
+builder moves tree points that fall on a macro to the macro's edge, which
+left leaf buffers in a pin channel up to 38 um from their flops on the far
+side of the SRAM. With the groups, the long wires are those into the leaf
+buffers, which the global router puts on M4 to M7. Tree cells that stand in
+an SRAM or its channel are moved to the box edge nearest their wires, and
+the tree is legalised before the trim, so that each trim cell goes in beside
+a legal cell.
+
 The builder leaves the flops of gates with shallow subtrees early. A trim
 step therefore measures every flop's arrival at SS and puts delay cells
 (HB1 to HB4 and BUFx2, 22 to 72 ps each at SS) ahead of each leaf whose flops arrive more than
 11 ps before the 0.995 quantile of all flops. A leaf net that also drives
-clock cells first gets a buffer of its own for its flops. In run
+clock cells first gets a buffer of its own for its flops. The stall
+registers' leaves are not trimmed, because their paths end at clock-gate
+enables, whose gates are clocked about 290 ps before the flops. In run
 ``signoff-9`` the flops arrived from 379.6 to 600.9 ps before the trim, the
 target was 558.1 ps, and the step added 3,185 delay cells and leaf buffers.
 

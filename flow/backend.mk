@@ -8,12 +8,13 @@ ROUTE_THREADS = 14
 BACKEND_OPENROAD = openroad -no_init -no_splash -exit -threads
 BACKEND_TCL = flow/backend.tcl flow/kit.tcl flow/config.mk constraints/func.sdc
 
-.PHONY: cts grt route eco finish views signoff FORCE
+.PHONY: cts grt route eco eco-route finish views signoff FORCE
 
 cts: $(BUILD)/6_cts.done
 grt: $(BUILD)/7_1_grt.done
 route: $(BUILD)/7_route.done
 eco: $(BUILD)/8_eco.done
+eco-route: $(BUILD)/8_2_eco_route.done
 finish: $(BUILD)/final.done
 views: $(BUILD)/views/views.done
 
@@ -56,11 +57,23 @@ $(BUILD)/8_eco.inputs: $(BUILD)/7_route.done FORCE
 $(BUILD)/8_eco.done: $(BUILD)/8_eco.inputs
 	$(call stage,eco,eco)
 
+# The routed round adds buffers where the swaps left slew, capacitance or
+# hold misses, and routes only the nets that it changed. It is not yet part
+# of the default path: in run route-9 its detailed route stopped three
+# times on DRT-1231 at scan-enable pins that it had not touched, and its
+# third start was stopped after 35 minutes. ECO=route selects it.
+$(BUILD)/8_2_eco_route.inputs: $(BUILD)/8_eco.done FORCE
+	$(call digest,$(BUILD)/8_eco.odb $(BUILD)/7_route.spef flow/eco_route.tcl flow/rvt.tcl $(BACKEND_TCL))
+$(BUILD)/8_2_eco_route.done: $(BUILD)/8_2_eco_route.inputs
+	$(call stage,eco_route,eco_route,,$(ROUTE_THREADS))
+
 # ECO=0 finishes the routed database as it stands, without the ECO stage,
 # for a first look at the GDS and the sign-off checks of a fresh route.
 ECO ?= 1
 ifeq ($(ECO),0)
 FINISH_FROM = 7_route
+else ifeq ($(ECO),route)
+FINISH_FROM = 8_2_eco_route
 else
 FINISH_FROM = 8_eco
 endif

@@ -124,6 +124,23 @@ In ``cts-9`` the earliest flops at SS are the stall registers, which are no
 longer trimmed; they are 34.9 ps ahead of the port registers' mean, against
 45.5 ps allowed. The latest flop comes 34.7 ps earlier than in ``cts-4``.
 
+Global route of ``cts-9``
+------------------------
+
+The global route stage of the flow (slew repaired to 20% under the limit)
+ran on ``cts-9`` at 8 threads in 53 minutes, with no overflow (26.8% usage,
+1.30 m of wire). The slew repair found 146 nets and added 222 buffers::
+
+    corner setup_wns setup_tns hold_wns hold_tns     (after round 1)
+    ss -3.9 -15.1 2.7 0.0
+    ff 157.9 0.0 -10.7 -31.0
+    corner setup_wns setup_tns hold_wns hold_tns     (stage end)
+    ss 0.4 0.0 6.8 0.0
+    ff 151.2 0.0 3.2 0.0
+
+At the same point ``cts-6`` ended at +0.1 ps of setup and +4.3 and +2.1 ps
+of hold, and the global route of ``route-7`` at 0.0 ps of setup.
+
 Clock cells in the pin channels
 -------------------------------
 
