@@ -439,3 +439,13 @@ figures and is written by ``signoff run --record``.
      - 
      - 
      - 
+   * - ``route-9``
+     - 39ad550, flow 3f488f2 (clock stage ``cts-9``)
+     - global route, detailed route (no marker after iteration 4), flavour swaps (473 cells), finish; routed ECO round stopped on DRT-1231
+     - -36.5 routed, +6.0 after the swaps (SS, flow extraction)
+     - -0.146 routed, 0 after the swaps
+     - routed -14.4 SS, -17.2 FF; after the swaps +1.1 SS, -8.0 FF (flow extraction)
+     - 0 (global route)
+     - 0 router markers
+     - 172,298 after global route
+     - 

@@ -1,0 +1,98 @@
+Route of the grouped-leaf clock stage, and the routed ECO round
+===============================================================
+
+Run ``route-9`` takes the global route of ``cts-9`` (``cts-7.rst``) through
+the route stage of the flow at 14 threads, the ECO stage's flavour swaps and
+the new routed ECO round (``flow/eco_route.tcl``), in a build folder of its
+own. RTL 39ad550, flow a15f944 (the clock stage differs from it in one
+comment only).
+
+Detailed route
+--------------
+
+The router needed 1 h 43 min and ended with no marker after iteration 4
+(50,733, 7,047, 4,609, 119, 0). Its peak was 47.7 GB, and the machine went
+23 GB into swap during iteration 1, as in ``route-7``. On the route stage's
+own extraction::
+
+    corner setup_wns setup_tns hold_wns hold_tns
+    ss -36.5 -146.0 -14.4 -57.8
+    ff 161.1 0.0 -17.2 -551.1
+    clock pins 27187, worst slew 65.5 ps at g_lane[1].g_surv[0].u_surv_bank.u_sram.u_macro/clk
+    port registers clk ss: 874, mean 545.8 ps, farthest 17.6 ps from it
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed, before the ECO stage
+     - ``route-7``
+     - ``cts-6`` routed
+     - ``route-9``
+   * - setup WNS at SS
+     - -3.2 ps
+     - -11.1 ps
+     - -36.5 ps
+   * - hold WNS at SS, FF
+     - -20.1, -20.8 ps
+     - -2.9, -10.1 ps
+     - -14.4, -17.2 ps
+   * - worst clock-pin slew (SS)
+     - 113.8 ps
+     - 93.1 ps
+     - 65.5 ps
+   * - flop arrival at SS (min to max, spread)
+     - 502.1 to 699.2 (197.1) ps
+     - 517.7 to 634.2 (116.5) ps
+     - 502.4 to 603.1 (100.7) ps
+   * - flop spread at FF
+     - 111.7 ps
+     - 75.8 ps
+     - 65.7 ps
+   * - port register farthest from the mean, SS
+     - 34.6 ps
+     - 54.3 ps
+     - 17.6 ps
+
+The leaf groups did what they were for: the worst clock pin is now an SRAM
+pin at 65.5 ps (flow extraction, SS), and the routed flop spread is the
+smallest so far. The timing lost between global route (+0.4 ps) and route
+comes from the trim. The trim cells are chosen from placement estimates,
+and routing moves leaf arrivals by up to 40 ps either way, so a trimmed
+leaf can end later than an untrimmed neighbour. The worst setup path
+launches from a leaf behind 82 ps of trim (HB3 and BUFx2) and captures on
+an untrimmed one 37 ps earlier; the worst FF hold path is the reverse, with
+HB4 and BUFx2 on the capture leaf (66 ps of skew)::
+
+    g_lane[1]...cost_q[170]/CLK        575.0 ps  (clock_trim_1261 HB3 58.2, clock_trim_3783 BUFx2 24.3)
+    g_lane[1]...branch_rate_q6[47]/CLK 538.0 ps
+    setup slack -36.5 ps at SS
+
+ECO stage
+---------
+
+The flavour swaps (``flow/eco.tcl``, 473 cells) took setup to +6.0 ps at
+SS, hold at SS to +1.1 ps and hold at FF to -8.0 ps (TNS -25.4 ps), on the
+route stage's extraction. 26 pins stayed over the slew limit at SS, up to
+354 ps, on the flow's extraction.
+
+The routed round then found 5 slew and 1 capacitance violation at 10%
+margin and 49 hold endpoints, added 56 cells and took the wires off 109
+nets. The incremental global route had no overflow. The detailed router
+stopped three times on DRT-1231 (a pin without an access point) on the
+scan-enable pins of flops that the round had not touched::
+
+    [ERROR DRT-1231] Pin g_lane\[0\].u_lane.u_branch.error_q7\[23\]$_DFF_P_/SE does not have access point
+    [ERROR DRT-1231] Pin g_lane\[1\].u_lane.u_branch.error_q7\[56\]$_DFF_P_/SE does not have access point
+    [ERROR DRT-1231] Pin u_backtrace.beat_data\[69\]$_DFF_P_/SE does not have access point
+
+Each time the stage took the wires off those pins' nets and started the
+router again; the third start passed pin access.
+
+The third start passed pin access and ran for 35 minutes with no marker
+count in the log yet. It was stopped then, so that the finish stage and the
+timing groups of the sign-off command could run within the session, and
+the final layout of ``route-9`` is the swaps' database (``8_eco.odb``). The
+routed round therefore stays out of the default path of ``make``
+(``ECO=route`` selects it). The flops whose scan-enable pins lost their
+access points were not swapped themselves. Whether a neighbour's new
+flavour or a new cell took the access away was not established.

@@ -10,7 +10,7 @@ nine SRAM macros.
 The design is described in `doc/spec.rst` and its ports in
 `doc/interface.rst`.
 
-![Routed layout of run route-7, the database of signoff-9: signal wires on M4
+![Routed layout of run route-9 after its flavour swaps: signal wires on M4
 (blue), M5 (orange), M6 (green) and M7 (purple) over the cells, SRAM macros
 dark grey](runs/route.png)
 
@@ -67,8 +67,10 @@ the full RTL at three lanes, the self-checking testbench (bit-exact, with the
 throughput and latency goals met, also on the synthesized and final
 netlists, and with SRAM access and east-register checks), coverage,
 mutants, the four-state and scan-shift scripts, constraints for both
-modes, the flow from synthesis to GDS and views, detailed routing with no
-marker left, a metal-free ECO stage (flavour swaps of data-path and
+modes, the flow from synthesis to GDS and views (each view read back by
+OpenROAD, KLayout or OpenSTA, `runs/views-1.rst`), stages that rerun when
+the content of their inputs changes, integration notes
+(`doc/integration.rst`), detailed routing with no marker left, a metal-free ECO stage (flavour swaps of data-path and
 clock-leaf cells, `runs/eco-5.rst`), `make signoff` from a clean checkout
 with one whole run of the sign-off command (`runs/signoff-9.rst`), and the
 checks that passed in it: lock, design, bench, coverage, mutants, gatesim,
@@ -76,40 +78,44 @@ equivalence, RTL match, structure, crossings, placement, macros, grid,
 routing, DRC, LVS, power, IR drop, corners, parasitics, SDC, constrained
 paths, exceptions, goals, setup at every corner and port-register skew.
 
-Open (each with its figure and cause in `signoff/pending`):
+Open (each with its figure and cause in `signoff/pending`). The figures
+below are from the whole sign-off run `signoff-9`; run `route-9` (flow
+3f488f2, `runs/route-9.rst`) is the first route of the new clock stage,
+and its own figures are from the flow's extraction:
 
-- Hold at FF: -2.4 ps on 3 endpoints, the worst into the sequencer's
-  descriptor register `u_seq.desc[140]`, whose capture clock passes a trim
-  delay cell that legalisation put on the far side of an SRAM pin channel
-  from the repeater that it feeds (`runs/eco-5.rst`). The ECO stage's
-  clock-leaf swaps took FF hold from -16.3 ps on 33 endpoints to this, and
-  SS and TT hold from -8.5 and -10.3 ps to +1.3 and +2.0 ps.
-- Clock slew: 72 clock pins up to 110.9 ps at TT against 60 ps, on the
-  descriptor-register leaves, whose buffers stand up to 34 um from their
-  flops on wires that the router took on M3, since the global router gives
-  leaf clock nets the signal layers (`runs/signoff-9.rst`).
-- Slew: 12 pins at SS on two nets whose drivers are already SLVT need
-  buffers, which the metal-free ECO stage cannot add; its incremental
-  router failed in `eco-1`.
-- Clock stage. Run `route-8` moved leaf buffers to their flops (flow
-  c5049b6): clock slew at TT fell to 87.3 ps on 15 pins and slew pins to 2,
-  but setup missed by 13.1 ps at SS, one port register stood 73 ps from
-  the mean (limit 45.5) and FF hold missed on 121 endpoints
-  (`runs/route-8.rst`). The clock stage and global route are therefore
-  those of `route-7`. Trial `cts-6` legalises the tree before the trim,
-  which keeps every trim cell within 3.3 um of its place and cuts the flop
-  spread from 68.5 to 53.4 ps at SS, but moves the stall register 27 ps
-  from the port registers' mean. Its global route meets setup (+0.1 ps at
-  SS). Routed, it has clock slew 93.1 ps and FF hold -10.1 ps but setup
-  -11.1 ps at SS and a stall register 54.3 ps from the port registers'
-  mean, on the flow's extraction before the ECO. It is kept as
-  `runs/cts-6.patch`.
+- Hold at FF: -2.4 ps on 3 endpoints in `signoff-9`, the worst into the
+  sequencer's descriptor register `u_seq.desc[140]`, whose capture clock
+  passed a trim cell that legalisation had put across an SRAM pin channel
+  from its repeater. The clock stage now cuts every leaf into compact flop
+  groups and legalises the tree before the trim (`runs/cts-7.rst`). In
+  `route-9` the swaps left FF hold at -8.0 ps (flow extraction), on leaves
+  whose trim cells, chosen from placement estimates, no longer match the
+  routed arrivals.
+- Clock slew: 72 clock pins up to 110.9 ps at TT against 60 ps in
+  `signoff-9`, on the descriptor-register leaves, whose buffers stood in a
+  pin channel up to 38 um from their flops. With the flop groups of
+  `cts-9` the worst clock pin of `route-9` is an SRAM pin at 65.5 ps (SS,
+  flow extraction), against 113.8 ps in `route-7` on the same measure.
+- Slew: 12 pins at SS in `signoff-9`. The global route now repairs slew to
+  20% under the limit. The routed ECO round that adds buffers
+  (`make eco-route`) stopped three times on DRT-1231 in `route-9` and is not
+  in the default path yet.
+- Setup in `route-9`: -36.5 ps at SS after routing and +6.0 ps after the
+  swaps (flow extraction), against +0.4 ps at global route. The loss is the
+  trim again, with 37 ps of skew on the worst path.
+- Clock cells in pin channels: 127 in `cts-9`. Two trials that kept them
+  out failed (`cts-11`, `cts-12`).
+- Depth of the tree: flops are clocked 508 to 563 ps after the edge at SS.
+  Ten delay buffers in a row balance the ungated registers against the
+  gated trees; `-balance_levels` does not change them (`cts-10`).
 - Cell count. The synthesized netlist is about three times the statement's
   48,000 cells. The planned size is now 150,000 at three lanes, with a
   ceiling of 300,000, and the size check passes (148,455 counted). The
   causes are in `runs/place-3.rst` and the specification's size section.
-- The placer does not keep the units in the plan's bands (see
-  `runs/place.png`); no regions constrain them.
+- The placer does not keep the units in the plan's bands: each lane
+  spreads over about 200 um of the die's width (`runs/place-4.rst`, with
+  `runs/place.png` coloured by unit). A placement region for the
+  descriptor registers made global placement diverge (`place-5`).
 - `NUM_LANES` = 2 is not built, because two lanes miss the locked throughput
   and latency limits.
 
