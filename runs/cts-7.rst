@@ -125,7 +125,7 @@ longer trimmed; they are 34.9 ps ahead of the port registers' mean, against
 45.5 ps allowed. The latest flop comes 34.7 ps earlier than in ``cts-4``.
 
 Global route of ``cts-9``
-------------------------
+-------------------------
 
 The global route stage of the flow (slew repaired to 20% under the limit)
 ran on ``cts-9`` at 8 threads in 53 minutes, with no overflow (26.8% usage,
