@@ -96,3 +96,41 @@ routed round therefore stays out of the default path of ``make``
 (``ECO=route`` selects it). The flops whose scan-enable pins lost their
 access points were not swapped themselves. Whether a neighbour's new
 flavour or a new cell took the access away was not established.
+
+Sign-off timing groups
+----------------------
+
+``signoff run signoff/rdoq.toml --only slack,clocks,electrical -j 8`` on the
+finished swaps' database (signoff 1.6d)::
+
+    OPEN  electrical   7 of 13 items passed, 1827 s
+        fail slew/func/SS: 15 pins over; worst _252872_/A 0.3277 ns (at most 0.32)
+        fail slew/func/TT: 21 pins over; worst _252872_/A 0.3318 ns (at most 0.32)
+        fail slew/func/FF: 27 pins over; worst _252872_/A 0.3514 ns (at most 0.32)
+    OPEN  slack        33 of 36 items passed, 1830 s
+        fail setup/func/SS: -0.015973 ns (at least 0), in_data[3] to u_in_skid.in_ready$_SDFF_PP0_/D; 1 of 55323 endpoints miss
+        fail hold/func/FF: -0.004728 ns (at least 0), g_lane[1].g_surv[0].u_surv_bank.u_sram.held_rdata[2]$_DFF_P_/QN
+             to u_backtrace.g_recon[1].cand[0]$_DFF_P_/SI; 5 of 54677 endpoints miss, by 0.01039 ns in all
+
+Hold is +1.1 ps at SS and +1.2 ps at TT. The shift mode has the same slew
+and FF hold misses and meets setup. Against ``signoff-9`` this layout is
+worse on setup (-16.0 against +5.6 ps at SS; the flow's extraction said
++6.0 ps, so the two extractions differ by 22 ps on this path), on FF hold
+(-4.7 on 5 endpoints against -2.4 on 3) and on slew (15 pins at SS against
+12). ``signoff-9``'s database therefore stays the best one signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - ``signoff-9``
+     - ``route-9``
+   * - setup WNS at SS
+     - +5.6 ps
+     - -16.0 ps (1 endpoint, a port path)
+   * - hold WNS at FF
+     - -2.4 ps (3 endpoints)
+     - -4.7 ps (5 endpoints)
+   * - slew pins over 0.32 ns, SS / TT / FF
+     - 12 / not reported / 5
+     - 15 / 21 / 27

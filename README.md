@@ -79,9 +79,12 @@ routing, DRC, LVS, power, IR drop, corners, parasitics, SDC, constrained
 paths, exceptions, goals, setup at every corner and port-register skew.
 
 Open (each with its figure and cause in `signoff/pending`). The figures
-below are from the whole sign-off run `signoff-9`; run `route-9` (flow
-3f488f2, `runs/route-9.rst`) is the first route of the new clock stage,
-and its own figures are from the flow's extraction:
+below are from the whole sign-off run `signoff-9`, whose database is still
+the best one signed off. Run `route-9` (flow 3f488f2, `runs/route-9.rst`)
+is the first route of the new clock stage. The sign-off command's timing
+groups on it give setup -16.0 ps at SS (one port path), FF hold -4.7 ps on
+5 endpoints and 15 slew pins at SS, all worse than `signoff-9`; its other
+figures below are from the flow's extraction:
 
 - Hold at FF: -2.4 ps on 3 endpoints in `signoff-9`, the worst into the
   sequencer's descriptor register `u_seq.desc[140]`, whose capture clock
@@ -101,8 +104,9 @@ and its own figures are from the flow's extraction:
   (`make eco-route`) stopped three times on DRT-1231 in `route-9` and is not
   in the default path yet.
 - Setup in `route-9`: -36.5 ps at SS after routing and +6.0 ps after the
-  swaps (flow extraction), against +0.4 ps at global route. The loss is the
-  trim again, with 37 ps of skew on the worst path.
+  swaps on the flow's extraction, -16.0 ps on sign-off's, against +0.4 ps
+  at global route. The routing loss is the trim again, with 37 ps of skew
+  on the worst path.
 - Clock cells in pin channels: 127 in `cts-9`. Two trials that kept them
   out failed (`cts-11`, `cts-12`).
 - Depth of the tree: flops are clocked 508 to 563 ps after the edge at SS.
