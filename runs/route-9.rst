@@ -134,3 +134,15 @@ worse on setup (-16.0 against +5.6 ps at SS; the flow's extraction said
    * - slew pins over 0.32 ns, SS / TT / FF
      - 12 / not reported / 5
      - 15 / 21 / 27
+
+The clocks group ended after 53 minutes, with every item passed::
+
+    slew/func/TT: 29.672 ps (at most 60), g_lane[2].u_lane.u_branch.partial_own[5]$_DFF_P_/CLK; 0 of 27178 pins over
+    port_skew/func/SS/clk: 0.029622 ns (at most 0.04545), u_rate_table.working_n[127]$_DFF_P_/CLK; 0 of 907 port registers over
+    port_skew/func/FF/clk: 0.021193 ns (at most 0.04545), u_in_skid.last_seen$_SDFF_PP0_/CLK; 0 of 907 port registers over
+    fail pending/*: nothing fails under the pending row rdoq:clocks: remove the row
+
+So the flop groups close the clock-edge miss: the worst clock pin at TT
+falls from 110.9 ps on 72 pins (``signoff-9``) to 29.7 ps, and the port and
+stall registers stand within 29.6 ps of their mean at SS. The pending row
+``rdoq:clocks`` is removed, since the flow now builds this clock stage.

@@ -43,7 +43,7 @@ after it, unless a row says otherwise.
 | hold at SS, TT and FF | no miss | +1.3 ps SS, +2.0 ps TT, -2.4 ps FF (3 endpoints, -2.9 ps in all), the same in shift | `signoff-9` |
 | slew, capacitance, fanout | Liberty and SDC limits | 12 pins over 0.32 ns at SS, worst 0.362 ns; 5 at FF, worst 0.321 ns | `signoff-9` |
 | clock insertion and skew, `clk` | small | 416.4 to 705.6 ps at SS over every clock pin (289.2 ps), 241.8 to 408.1 ps at FF; 68 ps flop spread after the clock stage | `signoff-9` (measure); `cts-4` |
-| clock edges and port-register skew | sign-off's limits | clock slew at TT up to 110.9 ps on 72 of 27,178 pins (limit 60 ps); port registers within 40.5 ps of their mean (limit 45.5 ps) | `signoff-9` |
+| clock edges and port-register skew | sign-off's limits | clock slew at TT at most 29.7 ps, 0 of 27,178 pins over 60 ps; port and stall registers within 29.6 ps of their mean at SS (limit 45.5 ps) | `route-9` (3f488f2), sign-off clocks group; 110.9 ps on 72 pins in `signoff-9` |
 | stall net | one cycle, no exception | six copies, 221 loads; worst setup slack +11.5 ps (lane 1 copy, 47 loads) | `signoff-9` (measure) |
 | detailed route | no violation | no router marker after iteration 6 (4,452 after iteration 2) | `signoff-9`, as in `route-7` |
 | routing rules | the technology LEF's rules, no open or short | no marker, open or short | `signoff-9` |
@@ -94,11 +94,12 @@ figures below are from the flow's extraction:
   `route-9` the swaps left FF hold at -8.0 ps (flow extraction), on leaves
   whose trim cells, chosen from placement estimates, no longer match the
   routed arrivals.
-- Clock slew: 72 clock pins up to 110.9 ps at TT against 60 ps in
-  `signoff-9`, on the descriptor-register leaves, whose buffers stood in a
-  pin channel up to 38 um from their flops. With the flop groups of
-  `cts-9` the worst clock pin of `route-9` is an SRAM pin at 65.5 ps (SS,
-  flow extraction), against 113.8 ps in `route-7` on the same measure.
+- Clock slew is closed on `route-9`: the sign-off command's clocks group
+  passes, with the worst clock pin at 29.7 ps at TT (limit 60 ps; 110.9 ps
+  on 72 pins in `signoff-9`) and port and stall registers within 29.6 ps of
+  their mean at SS (limit 45.5 ps). The flop groups of `cts-9` did it; the
+  descriptor registers' leaf buffers had stood in a pin channel up to 38 um
+  from their flops.
 - Slew: 12 pins at SS in `signoff-9`. The global route now repairs slew to
   20% under the limit. The routed ECO round that adds buffers
   (`make eco-route`) stopped three times on DRT-1231 in `route-9` and is not
