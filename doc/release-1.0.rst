@@ -191,10 +191,15 @@ These rows stand in the pending list of the sign-off configuration:
        34 um from their flops on wires that the router took on M3
        (runs ``route-7``, ``signoff-9``)
 
-Trial ``cts-6`` legalises the clock tree before the trim, which keeps every
-trim cell within 3.3 um of its place. Routed, it had setup -11.1 ps at SS
-and FF hold -10.1 ps on the flow's extraction before the ECO stage. It is
-kept as a patch, and the release has the clock stage of ``route-7``.
+The flow has since changed its clock stage (run ``cts-9``): every leaf is
+cut into compact flop groups with a buffer each, and the tree is legalised
+before the trim. Its first route, ``route-9`` (flow 3f488f2), passes the
+sign-off command's clocks group (clock slew at TT 29.7 ps, port and stall
+registers within 29.6 ps), so the ``rdoq:clocks`` row is no longer in
+``signoff/pending``. The same layout is worse on setup (-16.0 ps at SS on
+one port path), FF hold (-4.7 ps on 5 endpoints) and slew (15 pins at SS),
+and no views were built from it, so this release keeps the database and
+views of ``signoff-9``, whose clock miss is listed above.
 
 Not covered
 -----------
