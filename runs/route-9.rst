@@ -94,8 +94,11 @@ timing groups of the sign-off command could run within the session, and
 the final layout of ``route-9`` is the swaps' database (``8_eco.odb``). The
 routed round therefore stays out of the default path of ``make``
 (``ECO=route`` selects it). The flops whose scan-enable pins lost their
-access points were not swapped themselves. Whether a neighbour's new
-flavour or a new cell took the access away was not established.
+access points were not swapped themselves, and in ``8_eco.odb`` their
+neighbours within 0.3 um are all LVT cells that the swaps left alone
+(flops, trim cells, hold buffers). That points at the round's own new
+cells, placed beside those flops, but the round's database was not saved
+before it was stopped, so this was not checked.
 
 Sign-off timing groups
 ----------------------
