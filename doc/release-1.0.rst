@@ -214,5 +214,7 @@ Not covered
 - The capture cycle of scan test is not timed, and no test patterns exist.
 - Nothing was checked at chip level: placement of the two instances, the
   connection of the chip's grid, or two instances on one rate ring.
-- The sign-off command's release run (``--release``), in which nothing may
-  be open, has not been made.
+- The sign-off command's release run (``--release``, run ``release-1``) was
+  made on this release's database. Slack and electrical fail in it, as in
+  ``signoff-9``, and 18 other checks pass. The run had not reached its
+  verdict when these notes were written (``runs/release-1.rst``).

@@ -449,3 +449,13 @@ figures and is written by ``signoff run --record``.
      - 0 router markers
      - 172,298 after global route
      - 
+   * - ``release-1``
+     - 39ad550, checks of 0b1db9d on the build of ``signoff-9``
+     - ``signoff run --release``: slack and electrical fail as in ``signoff-9``, 18 other checks pass; verdict not reached at the time of record
+     - +5.6 (SS, sign-off)
+     - 0
+     - -2.4 FF (3 endpoints)
+     - 
+     - 0
+     - 
+     - 
