@@ -215,6 +215,6 @@ Not covered
 - Nothing was checked at chip level: placement of the two instances, the
   connection of the chip's grid, or two instances on one rate ring.
 - The sign-off command's release run (``--release``, run ``release-1``) was
-  made on this release's database. Slack and electrical fail in it, as in
-  ``signoff-9``, and 18 other checks pass. The run had not reached its
-  verdict when these notes were written (``runs/release-1.rst``).
+  made on this release's database: ``SIGNOFF FAIL``, with slack, clocks
+  and electrical failed as in ``signoff-9`` and 25 checks passed
+  (``runs/release-1.rst``).

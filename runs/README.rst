@@ -451,7 +451,7 @@ figures and is written by ``signoff run --record``.
      - 
    * - ``release-1``
      - 39ad550, checks of 0b1db9d on the build of ``signoff-9``
-     - ``signoff run --release``: slack and electrical fail as in ``signoff-9``, 18 other checks pass; verdict not reached at the time of record
+     - ``signoff run --release``: SIGNOFF FAIL, slack, clocks and electrical failed as in ``signoff-9``, 25 checks passed
      - +5.6 (SS, sign-off)
      - 0
      - -2.4 FF (3 endpoints)

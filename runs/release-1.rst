@@ -9,8 +9,11 @@ row fails. The checkout stood outside the project's usual place, so the
 lock check found no lock to compare with and reported N/A. The lock check
 passes in the project's own checkout (run ``size-1``).
 
-The run was still going when this record was written, so it has no
-verdict yet. The checks that had ended were these:
+The run took 105 minutes and ended::
+
+    SIGNOFF FAIL rdoq (not signed off): 25 passed; failed: slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The checks:
 
 .. list-table::
    :header-rows: 1
@@ -19,11 +22,11 @@ verdict yet. The checks that had ended were these:
      - result
    * - size, design, structure, bench, coverage, equiv, mutants, crossings,
        rtl, lvs, gatesim, drc, power, placement, grid, parasitics, corners,
-       ir
+       ir, constrained, exceptions, sdc, macros, routing, goals, record
      - pass
-   * - antenna, rebuilt, frozen
+   * - antenna, rebuilt, frozen, levels, faults
      - N/A (no antenna rules in the kit, no rebuilt view listed, nothing
-       frozen)
+       frozen, no hardened block, no fault listed)
    * - lock
      - N/A, no lock beside this checkout
    * - electrical
@@ -33,6 +36,10 @@ verdict yet. The checks that had ended were these:
      - fail: hold -2.4 ps at FF on 3 endpoints (``u_in_skid.head_data[8]``
        to ``u_seq.desc[140]``), in both modes
 
-These repeat ``signoff-9`` exactly. The clocks check (72 pins over 60 ps
-at TT in ``signoff-9``) had not ended. Release 1.0 is therefore not signed
-off.
+   * - clocks
+     - fail: clock slew at TT over 60 ps as in ``signoff-9`` (72 pins, up
+       to 110.9 ps); this database has the old clock stage
+
+These repeat ``signoff-9`` exactly. Release 1.0 is therefore not signed
+off. The clock miss is closed in the flow's new clock stage (``route-9``),
+whose layout has no views yet.
