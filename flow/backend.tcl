@@ -7,8 +7,7 @@ proc free_scan_enable {} {
   unset_case_analysis [get_ports scan_en]
 }
 
-# A database with a built tree, timed at SS and FF. The SDC is read after the
-# tree exists, so port delays count from the mean clock arrival.
+# A database with a built tree, timed at SS and FF
 proc load_clocked_stage {database} {
   set ::env(CORNERS) "ss ff"
   read_kit_libs
@@ -16,6 +15,16 @@ proc load_clocked_stage {database} {
   set_dont_use $::env(DONT_USE)
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_wire_rc -clock -layer M5
+  read_clocked_constraints
+}
+
+# Constraints once the tree exists
+# Port delays count from the register nearest the mean clock arrival, which
+# the SDC finds when it is read. On a routed database it is read after the
+# extracted parasitics: read on none, it picked a register 26 ps early at SS
+# on the routed wires, and port paths read 28 ps better than at sign-off
+# (run route-9).
+proc read_clocked_constraints {} {
   set ::clock_tree_built 1
   read_constraints constraints/func.sdc
   free_scan_enable

@@ -13,20 +13,17 @@ read_lef $rvt_lef
 set_dont_use $::env(DONT_USE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
-set ::clock_tree_built 1
-read_constraints constraints/func.sdc
-free_scan_enable
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set reports $build/reports
 file mkdir $reports
 
-# Parasitics of the route stage
+# Parasitics of the route stage, then the constraints
 # The swaps below change no wire, so the route stage's extraction stays valid
 # and is read as it is.
 foreach corner {ss ff} {
   read_spef -corner $corner $build/7_route.spef
 }
+read_clocked_constraints
 report_corner_slack $reports/eco_start_slack.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_start_electrical.txt
 
@@ -42,8 +39,10 @@ foreach inst [$block getInsts] {
 # place, pins and wires. The incremental router of run eco-1 stopped on
 # DRT-1231 in every round and spent half an hour per round, so buffering and
 # sizing, which need new wires, are left out here.
-# Setup is repaired to 5 ps and hold (below) to 3 ps above zero, a margin for
-# sign-off's own extraction, whose difference from this one was not measured.
+# Setup is repaired to 5 ps and hold (below) to 3 ps above zero. With the
+# constraints read after the parasitics, the slack here equalled sign-off's
+# at SS setup and FF hold (run eco-6), so the margins are for the swaps'
+# own rounding only.
 # The clock tree is left alone: without dont_touch the swap also took 14
 # clock buffers to SLVT, root and leaves, and the skew that followed cost
 # 14 ps of setup and 4 ps of FF hold in a trial on the clock stage's database.

@@ -64,13 +64,10 @@ save_stage 8_eco.odb
 # Slack after the ECO, on the route stage's extraction
 set_dont_use $::env(DONT_USE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set ::clock_tree_built 1
-read_constraints constraints/func.sdc
-free_scan_enable
-set_propagated_clock [all_clocks]
 foreach corner {ss ff} {
   read_spef -corner $corner $build/7_route.spef
 }
+read_clocked_constraints
 report_corner_slack $reports/eco_slack.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.txt
 report_checks -path_delay max -group_path_count 5 -digits 1 > $reports/eco_paths.txt

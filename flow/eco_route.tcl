@@ -11,10 +11,6 @@ read_lef $rvt_lef
 set_dont_use $::env(DONT_USE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
-set ::clock_tree_built 1
-read_constraints constraints/func.sdc
-free_scan_enable
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set reports $build/reports
 file mkdir $reports
@@ -29,6 +25,7 @@ set_global_routing_layer_adjustment M3 0.3
 foreach corner {ss ff} {
   read_spef -corner $corner $build/7_route.spef
 }
+read_clocked_constraints
 report_corner_slack $reports/eco_route_start_slack.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_route_start_electrical.txt
 

@@ -459,3 +459,13 @@ figures and is written by ``signoff run --record``.
      - 0
      - 
      - 
+   * - ``eco-6``
+     - 39ad550, ECO stage of this row's commit on ``route-9``'s routed database
+     - ECO stage with the SDC read after the routed parasitics, finish, sign-off ``slack`` and ``electrical`` groups: setup met, FF hold and slew open
+     - +6.0 (SS, sign-off)
+     - 0
+     - +1.1 SS, +1.2 TT, -4.7 FF (5 endpoints), both modes
+     - 
+     - 
+     - 419 cells swapped
+     - 
