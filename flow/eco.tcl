@@ -156,6 +156,39 @@ for {set round 1} {$round <= 6} {incr round} {
   if {![dict size $picks]} break
 }
 
+# Hold at the launching register
+# Some short paths have no data cell left to slow, such as a scan path from
+# QN straight to the SI pin of the next register. Their launching register
+# goes to RVT, whose clock-to-output at FF is about 7 ps longer (SDFHx1,
+# light load), where every output of the register keeps the setup margin
+# above. The five FF endpoints that the swaps left in run eco-6 (-4.7 ps
+# worst) were of this kind or had only XOR cells or setup-critical cells.
+sta::worst_slack_cmd max
+set registers {}
+foreach path_end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $hold_target] {
+  set launch [get_cells -quiet -of_objects [get_property [lindex [get_property $path_end points] 0] pin]]
+  if {![llength $launch]} continue
+  if {![regexp {^((DF|SDF).*)_ASAP7_75t_(L|SL)$} [get_property $launch ref_name] -> base prefix flavour]} continue
+  dict set registers [get_full_name $launch] [list $launch ${base}_ASAP7_75t_R]
+}
+set register_picks {}
+foreach {name entry} $registers {
+  lassign $entry instance master
+  set setup [expr {1.0e9}]
+  foreach pin [get_pins -of_objects $instance -filter "direction == output"] {
+    set setup [expr {min($setup, [get_property $pin slack_max])}]
+  }
+  if {$setup >= $hold_setup_keep} {
+    lappend register_picks $instance $master
+  }
+}
+foreach {instance master} $register_picks {
+  replace_cell $instance [lindex [get_lib_cells $master] 0]
+}
+set register_swapped [expr {[llength $register_picks] / 2}]
+incr hold_swapped $register_swapped
+puts "ECO: [dict size $registers] launching registers under $hold_target ps, $register_swapped to RVT"
+
 # Hold at the clock
 # Where the data path has no cell left to slow, the capture flop's leaf is
 # clocked earlier, or else the launching flop's leaf later. The LVT clock

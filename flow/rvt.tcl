@@ -5,7 +5,7 @@
 proc read_rvt_libs {} {
   set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "ss"}]
   foreach corner $corners {
-    foreach group {AO OA SIMPLE} {
+    foreach group {AO OA SEQ SIMPLE} {
       # SIMPLE at FF comes as two files with the same contents.
       set lib [lindex [lsort [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_${group}_RVT_[string toupper $corner]_nldm_2*.lib*]] 0]
       if {[llength $corners] > 1} {

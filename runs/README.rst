@@ -469,3 +469,13 @@ figures and is written by ``signoff run --record``.
      - 
      - 419 cells swapped
      - 
+   * - ``eco-7``
+     - 39ad550, ECO stage of this row's commit on ``route-9``'s routed database
+     - ECO stage with the launching registers of the paths still short of hold in RVT (171 registers): hold met at both corners on the flow's extraction
+     - +4.2 (SS, flow extraction)
+     - 0
+     - +7.2 SS, +0.4 FF (flow extraction)
+     - 
+     - 
+     - 516 cells swapped
+     - 
