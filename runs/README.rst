@@ -471,10 +471,10 @@ figures and is written by ``signoff run --record``.
      - 
    * - ``eco-7``
      - 39ad550, ECO stage of this row's commit on ``route-9``'s routed database
-     - ECO stage with the launching registers of the paths still short of hold in RVT (171 registers): hold met at both corners on the flow's extraction
-     - +4.2 (SS, flow extraction)
+     - ECO stage with the launching registers of the paths still short of hold in RVT (171 registers), finish, sign-off ``slack`` group: one FF hold endpoint left, an input path
+     - +4.2 (SS, sign-off)
      - 0
-     - +7.2 SS, +0.4 FF (flow extraction)
+     - +7.2 SS, +2.6 TT, -0.4 FF (1 endpoint, ``in_hdr``), both modes
      - 
      - 
      - 516 cells swapped
