@@ -194,12 +194,17 @@ puts "ECO: [dict size $registers] launching registers under $hold_target ps, $re
 # clocked earlier, or else the launching flop's leaf later. The LVT clock
 # cells that serve only that leaf (its buffer and the trim cells and
 # repeaters ahead of it) go to SLVT or to RVT, which keeps their layout.
-# Every flop on the leaf moves with it, so a leaf is kept only where hold
-# improves over the whole design and setup stays above its margin. Leaves
-# with a port register, or with clock cells below them, are left alone, so
-# that port-register skew stays as routed. In run eco-3 the 33 FF endpoints
-# left were the sequencer's descriptor registers, behind a 100 ps chain of
-# LVT trim cells.
+# Every flop on the leaf moves with it, so a leaf is kept only where the
+# shortfall below the hold target shrinks over the whole design and setup
+# stays above its margin. In run eco-3 the 33 FF endpoints left were the
+# sequencer's descriptor registers, behind a 100 ps chain of LVT trim cells.
+# Leaves with clock cells below them are left alone. A leaf with a port
+# register may swap only its own buffer, and is kept only if no port
+# register moves by more than 3 ps at SS, so that port-register skew stays
+# close to the routed one. The one FF endpoint left in run eco-7 was a port
+# register fed from in_hdr through cells of the setup-critical in_ready
+# path, which the flow read 0.8 ps better than sign-off, since a session
+# with both corners loaded takes one reference register for both.
 set port_registers {}
 foreach pin [port_register_pins] {
   dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
@@ -207,12 +212,13 @@ foreach pin [port_register_pins] {
 
 proc leaf_chain {flop} {
   set net [[[$::block findInst $flop] findITerm CLK] getNet]
+  set ports {}
   foreach term [$net getITerms] {
     if {[$term isOutputSignal]} continue
     set sink [$term getInst]
     set name [string map {\\ ""} [$sink getName]]
     if {[dict exists $::port_registers $name]} {
-      return {}
+      lappend ports [$sink getName]/CLK
     }
     if {![regexp {^(DF|SDF)} [[$sink getMaster] getName]] && ![string match clkload* $name]} {
       return {}
@@ -239,11 +245,29 @@ proc leaf_chain {flop} {
     }
     if {$loads != 1} break
   }
-  return $chain
+  if {[llength $ports]} {
+    set chain [lrange $chain 0 0]
+  }
+  return [list $chain $ports]
 }
 
+# Worst hold slack, the hold shortfall below the target summed over the
+# endpoints, and the worst setup slack
 proc hold_figures {} {
-  return [list [worst_slack -min] [total_negative_slack -min] [worst_slack -max]]
+  sta::worst_slack_cmd max
+  set shortfall 0.0
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $::hold_target] {
+    set shortfall [expr {$shortfall + $::hold_target - [get_property $path_end slack]}]
+  }
+  return [list [worst_slack -min] [expr {-$shortfall}] [worst_slack -max]]
+}
+
+proc port_arrivals {pins} {
+  set arrivals {}
+  foreach pin $pins {
+    lappend arrivals [get_property [get_pins $pin] arrival_max_rise]
+  }
+  return $arrivals
 }
 
 set clock_swapped 0
@@ -263,18 +287,20 @@ for {set round 1} {$round <= 4} {incr round} {
   set leaves {}
   foreach candidate $candidates {
     lassign $candidate flop flavour
-    set chain [leaf_chain [string map {[ \\[ ] \\]} $flop]]
+    lassign [leaf_chain [string map {[ \\[ ] \\]} $flop]] chain ports
     if {![llength $chain]} continue
     set key "[[lindex $chain end] getName] $flavour"
     if {[dict exists $leaves_tried $key] || [dict exists $leaves $key]} continue
-    dict set leaves $key $chain
+    dict set leaves $key [list $chain $ports]
   }
   if {![dict size $leaves]} break
   set kept 0
-  foreach {key chain} $leaves {
+  foreach {key entry} $leaves {
+    lassign $entry chain ports
     dict set leaves_tried $key 1
     set flavour [lindex $key 1]
     lassign [hold_figures] hold_before tns_before setup_before
+    set arrivals_before [port_arrivals $ports]
     set swapped {}
     foreach inst $chain {
       set master [[$inst getMaster] getName]
@@ -284,10 +310,14 @@ for {set round 1} {$round <= 4} {incr round} {
       lappend swapped [list $cell $master]
     }
     lassign [hold_figures] hold_after tns_after setup_after
-    if {$tns_after > $tns_before && $hold_after >= $hold_before && $setup_after >= min($setup_before, 5.0)} {
+    set port_move 0.0
+    foreach before $arrivals_before after [port_arrivals $ports] {
+      set port_move [expr {max($port_move, abs($after - $before))}]
+    }
+    if {$tns_after > $tns_before && $hold_after >= $hold_before && $setup_after >= min($setup_before, 5.0) && $port_move <= 3.0} {
       incr clock_swapped [llength $swapped]
       incr kept
-      puts [format "ECO: leaf %s, %d clock cells to %s, hold %.1f to %.1f ps, TNS %.1f to %.1f ps" \
+      puts [format "ECO: leaf %s, %d clock cells to %s, hold %.1f to %.1f ps, shortfall %.1f to %.1f ps" \
         [lindex $key 0] [llength $swapped] $flavour $hold_before $hold_after $tns_before $tns_after]
     } else {
       foreach entry $swapped {

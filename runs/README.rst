@@ -479,3 +479,13 @@ figures and is written by ``signoff run --record``.
      - 
      - 516 cells swapped
      - 
+   * - ``eco-8``
+     - 39ad550, ECO stage of this row's commit on ``route-9``'s routed database
+     - ECO stage whose clock step may take a port register's own leaf buffer (3 ps bound) and counts the shortfall below the hold target, finish, sign-off ``slack`` group: every timing item passes
+     - +4.2 (SS, sign-off)
+     - 0
+     - +7.2 SS, +2.6 TT, +0.02 FF, both modes
+     - 
+     - 
+     - 520 cells swapped
+     - 
