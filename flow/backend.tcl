@@ -15,13 +15,12 @@ proc load_clocked_stage {database} {
   set_dont_use $::env(DONT_USE)
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_wire_rc -clock -layer M5
-  read_clocked_constraints
 }
 
 # Constraints once the tree exists
 # Port delays count from the register nearest the mean clock arrival, which
-# the SDC finds when it is read. On a routed database it is read after the
-# extracted parasitics: read on none, it picked a register 26 ps early at SS
+# the SDC finds when it is read. Every stage reads it after the parasitics
+# that it times with: read on none, it picked a register 26 ps early at SS
 # on the routed wires, and port paths read 28 ps better than at sign-off
 # (run route-9).
 proc read_clocked_constraints {} {

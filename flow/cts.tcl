@@ -653,11 +653,9 @@ report_clock_tree $reports/cts_clock_tree_built.txt
 
 # Constraints again, now with a built tree, so that port delays count from
 # the mean clock arrival at the registers
-set ::clock_tree_built 1
-read_constraints constraints/func.sdc
-free_scan_enable
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+read_clocked_constraints
 
 # Timing repair at both corners
 repair_design

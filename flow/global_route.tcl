@@ -23,6 +23,7 @@ global_route_clean $reports/grt_congestion.rpt -congestion_iterations 100
 # this repair had left under the limit came out 13% over it (0.363 ns at SS,
 # 22 pins, run signoff-6).
 estimate_parasitics -global_routing
+read_clocked_constraints
 repair_design -slew_margin 20
 global_route -start_incremental
 detailed_placement

@@ -97,6 +97,7 @@ if {[check_antennas -report_file $reports/drt_antennas.txt]} {
 
 # Slack on extracted parasitics
 extract_corner_parasitics $build/7_route.spef
+read_clocked_constraints
 report_corner_slack $reports/drt_slack.txt
 report_checks -path_delay max -group_path_count 5 -digits 1 > $reports/drt_paths.txt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/drt_hold_paths.txt

@@ -489,3 +489,13 @@ figures and is written by ``signoff run --record``.
      - 
      - 520 cells swapped
      - 
+   * - ``cts-13``
+     - 39ad550, clock and global route stages of this row's commit on ``route-9``'s placement
+     - clock stage and global route with the SDC read after each stage's parasitics
+     - +1.4 (SS, global route)
+     - 0
+     - +9.7 SS, +1.2 FF
+     - 0
+     - not routed
+     - 
+     - 
