@@ -193,13 +193,18 @@ These rows stand in the pending list of the sign-off configuration:
 
 The flow has since changed its clock stage (run ``cts-9``): every leaf is
 cut into compact flop groups with a buffer each, and the tree is legalised
-before the trim. Its first route, ``route-9`` (flow 3f488f2), passes the
-sign-off command's clocks group (clock slew at TT 29.7 ps, port and stall
-registers within 29.6 ps), so the ``rdoq:clocks`` row is no longer in
-``signoff/pending``. The same layout is worse on setup (-16.0 ps at SS on
-one port path), FF hold (-4.7 ps on 5 endpoints) and slew (15 pins at SS),
-and no views were built from it, so this release keeps the database and
-views of ``signoff-9``, whose clock miss is listed above.
+before the trim. Run ``signoff-10`` rebuilt that flow (4df35ea) from a
+clean checkout, wrote and read back every view, and ran the whole sign-off
+command: ``SIGNOFF OPEN`` with 26 checks passed, clocks closed (clock slew
+at TT 29.7 ps, port registers within 31.2 ps), and slack (setup -16.0 ps at
+SS, FF hold -4.7 ps on 5 endpoints) and electrical (15 slew pins at SS, 27
+at FF, on one net) open. Its setup miss is larger than this release's hold
+miss, and no release run was made on it, so this release keeps the
+database and views of ``signoff-9``. On ``signoff-10``'s routing, the ECO
+stage of 8845cde meets every timing item of the sign-off command (run
+``eco-8``), which is why ``rdoq:slack`` no longer stands in
+``signoff/pending``. The next whole run, with its release run, is to
+replace this release's database.
 
 Not covered
 -----------

@@ -499,3 +499,13 @@ figures and is written by ``signoff run --record``.
      - not routed
      - 
      - 
+   * - ``signoff-10``
+     - 39ad550, 4df35ea (``make signoff`` in a clean worktree; the sign-off command run again by hand on the same build after the target refused ``--record`` with ``--release``)
+     - every stage from synthesis (routing byte for byte that of ``route-9``), views read back, the whole sign-off command with ``--record``: SIGNOFF OPEN, slack and electrical open, clocks closed; ``make checks`` passes
+     - -16.0 (SS, sign-off)
+     - -0.016
+     - +1.1 SS, +1.2 TT, -4.7 FF (5 endpoints), both modes
+     - 0
+     - 0 router markers, 0 DRC markers beyond the stock classes, LVS clean
+     - 172,302 placed
+     - 25,449 cells, 57,816 die

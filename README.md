@@ -10,49 +10,54 @@ nine SRAM macros.
 The design is described in `doc/spec.rst` and its ports in
 `doc/interface.rst`.
 
-![Routed layout of run route-9 after its flavour swaps: signal wires on M4
-(blue), M5 (orange), M6 (green) and M7 (purple) over the cells, SRAM macros
-dark grey](runs/route.png)
+![Routed layout of run signoff-10 (the same routing as run route-9): signal
+wires on M4 (blue), M5 (orange), M6 (green) and M7 (purple) over the cells,
+SRAM macros dark grey](runs/route.png)
 
 ## Targets and measured results
 
-The design is not signed off. Run `signoff-9` rebuilt every stage from a
-clean checkout (`make signoff`, commit b07a689) and ran the whole sign-off
-command once: `SIGNOFF OPEN`, with size, slack, clocks and electrical open
-and every other check passed or not applicable (`runs/signoff-9.rst`). Its GDS is the
-detailed router's result with no markers left, the same database as run
-`route-7`, and the ECO stage's flavour swaps on it (`eco-5`), which change
-no wire. Figures come from that run and from the project's own checks
-after it, unless a row says otherwise.
+The design is not signed off. Run `signoff-10` rebuilt every stage from a
+clean checkout of 4df35ea (`make signoff`) and ran the whole sign-off
+command on that build: `SIGNOFF OPEN`, with slack and electrical open and
+every other check passed or not applicable (`runs/signoff-10.rst`). Its
+routing is byte for byte that of run `route-9`. Figures come from that run
+and from the project's own checks in it, unless a row says otherwise.
+
+The flow has changed since 4df35ea in its ECO stage and in when each stage
+reads the SDC. On the same routing, the ECO stage of 8845cde meets every
+timing item of the sign-off command (run `eco-8`: setup +4.2 ps at SS, hold
++0.02 ps at FF), so the slack row is no longer pending. The change to the
+earlier stages (run `cts-13`, 59b0c20) was judged at global route, and no
+whole run has been made from it yet.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| TU interval, 32x32 back to back | at most 1,040 cycles | 1,026 | `signoff-9` (b07a689) |
-| latency, 32x32, last input to first output | at most 2,150 cycles | 1,088 | `signoff-9` |
-| latency constant per TU size | L(N) = N + L0 | L0 = 64 in every run | `signoff-9` |
-| bit-exact against the model | all runs | 15 of 15 bench items on RTL; the bench passes on the synthesized and final netlists (gatesim, 22 of 22) | `signoff-9` |
-| coverage | 90% lines and branches | 99.2% lines, 98.4% branches | `signoff-9` |
-| mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 16 of 20 | `signoff-9`; first in `bench-4` |
-| cells | 150,000 planned at three lanes, 300,000 ceiling | 156,772 synthesized, 148,455 of them counted by the size check (buffers and ties aside); 169,914 placed cells at the end | `signoff-9`; size check passes against the 300,000 ceiling in run `size-1` (79d946c) |
-| die area | at most 58,000 um2 | 57,815 um2 | `signoff-9` |
-| aspect ratio | 2.15 to 2.25 | 2.203 (356.9 by 162.0 um) | `signoff-9` |
-| starting utilization | 52% | 52.0% (60.8% final) | `signoff-9` (measure) |
-| SLVT share | at most 35% | 1.07% of cells (1,824) | `signoff-9` (measure) |
-| global route | no overflow, signals on M2 to M7 | 0 overflow, 26.5% usage (M2 51.7%), 1.30 m | `route-6` |
-| setup at SS 0.63 V 100 C, 5% OCV, 27 ps | 909 ps period | +5.6 ps at SS, +145.8 at TT, +191.0 at FF (func); met in shift | `signoff-9` |
-| hold at SS, TT and FF | no miss | +1.3 ps SS, +2.0 ps TT, -2.4 ps FF (3 endpoints, -2.9 ps in all), the same in shift | `signoff-9` |
-| slew, capacitance, fanout | Liberty and SDC limits | 12 pins over 0.32 ns at SS, worst 0.362 ns; 5 at FF, worst 0.321 ns | `signoff-9` |
-| clock insertion and skew, `clk` | small | 416.4 to 705.6 ps at SS over every clock pin (289.2 ps), 241.8 to 408.1 ps at FF; 68 ps flop spread after the clock stage | `signoff-9` (measure); `cts-4` |
-| clock edges and port-register skew | sign-off's limits | clock slew at TT at most 29.7 ps, 0 of 27,178 pins over 60 ps; port and stall registers within 29.6 ps of their mean at SS (limit 45.5 ps) | `route-9` (3f488f2), sign-off clocks group; 110.9 ps on 72 pins in `signoff-9` |
-| stall net | one cycle, no exception | six copies, 221 loads; worst setup slack +11.5 ps (lane 1 copy, 47 loads) | `signoff-9` (measure) |
-| detailed route | no violation | no router marker after iteration 6 (4,452 after iteration 2) | `signoff-9`, as in `route-7` |
-| routing rules | the technology LEF's rules, no open or short | no marker, open or short | `signoff-9` |
-| DRC | the kit's deck, no class beyond a stock block's | no marker beyond the stock block's classes | `signoff-9` |
-| LVS | every pin on its net | every pin on its net | `signoff-9` |
-| static IR drop | 3% per rail | 0.85% | `signoff-9` |
-| power | reported | 146.5 mW at TT on the workload run (SRAMs 73.0 mW, clock 26.8 mW) | `signoff-9` |
-| scan shift through every chain | every chain shifts | 17 chains, 1,699 shift cycles, every chain arrives at its `scan_out` | `signoff-9` (make checks) |
-| four-state run after reset | no unknown control output | none unknown | `signoff-9` (make checks) |
+| TU interval, 32x32 back to back | at most 1,040 cycles | 1,026 | `signoff-10` (4df35ea) |
+| latency, 32x32, last input to first output | at most 2,150 cycles | 1,088 | `signoff-10` |
+| latency constant per TU size | L(N) = N + L0 | L0 = 64 in every run | `signoff-10` |
+| bit-exact against the model | all runs | 15 of 15 bench items on RTL; the bench passes on the synthesized and final netlists (gatesim, 22 of 22) | `signoff-10` |
+| coverage | 90% lines and branches | 99.2% lines, 98.4% branches | `signoff-10` |
+| mutants | 26 of 30 and 14 of 20 caught | 29 of 30 (96.7%) and 16 of 20 control (80%) | `signoff-10`; first in `bench-4` |
+| cells | 150,000 planned at three lanes, 300,000 ceiling | 148,455 counted by the size check (156,772 synthesized); 172,302 cells at the end | `signoff-10` |
+| die area | at most 58,000 um2 | 57,815 um2 | `signoff-10` |
+| aspect ratio | 2.15 to 2.25 | 2.203 (356.9 by 162.0 um) | `signoff-10` |
+| starting utilization | 52% | 52.0% (61.4% final) | `signoff-10` (measure) |
+| SLVT share | at most 35% | 1.06% of cells (1,824) | `signoff-10` (measure) |
+| global route | no overflow, signals on M2 to M7 | 0 overflow, 26.8% usage | `signoff-10` |
+| setup at SS 0.63 V 100 C, 5% OCV, 27 ps | 909 ps period | -16.0 ps at SS on one port path (in_data[3] to u_in_skid.in_ready), +125.6 at TT, +174.3 at FF; met in shift. ECO of 8845cde on the same routing: +4.2 ps at SS | `signoff-10`; `eco-8` (sign-off slack group) |
+| hold at SS, TT and FF | no miss | +1.1 ps SS, +1.2 ps TT, -4.7 ps FF (5 endpoints, -10.4 ps in all), the same in shift. ECO of 8845cde on the same routing: +7.2, +2.6, +0.02 ps | `signoff-10`; `eco-8` (sign-off slack group) |
+| slew, capacitance, fanout | Liberty and SDC limits | 15 pins over 0.32 ns at SS (worst 0.328 ns), 21 at TT, 27 at FF (worst 0.351 ns), all on one net | `signoff-10` |
+| clock insertion and skew, `clk` | small | 402.3 to 644.7 ps at SS over every clock pin, 231.5 to 373.6 ps at FF; flop spread 100.8 ps at SS | `signoff-10` (measure and sign-off) |
+| clock edges and port-register skew | sign-off's limits | clock slew at TT at most 29.7 ps (limit 60 ps); port registers within 31.2 ps of their mean at SS (limit 45.5 ps) | `signoff-10` |
+| stall net | one cycle, no exception | six copies, 221 loads; worst setup slack +10.9 ps (lane 0 copy, 48 loads) | `signoff-10` (measure) |
+| detailed route | no violation | no router marker after iteration 4 | `signoff-10`, as in `route-9` |
+| routing rules | the technology LEF's rules, no open or short | no marker, open or short | `signoff-10` |
+| DRC | the kit's deck, no class beyond a stock block's | no marker beyond the stock block's classes | `signoff-10` |
+| LVS | every pin on its net | every pin on its net | `signoff-10` |
+| static IR drop | 3% per rail | 0.85% (6.0 mV), an estimate on the SRAM model | `signoff-10` |
+| power | reported | 150.8 mW at TT on the workload run (SRAMs 73.0 mW, clock 31.0 mW, leakage 1.4 mW), an estimate on the SRAM model | `signoff-10` |
+| scan shift through every chain | every chain shifts | 17 chains, 1,699 shift cycles, every chain arrives at its `scan_out` | `signoff-10` (make checks) |
+| four-state run after reset | no unknown control output | none unknown | `signoff-10` (make checks) |
 
 ## Status
 
@@ -68,49 +73,39 @@ throughput and latency goals met, also on the synthesized and final
 netlists, and with SRAM access and east-register checks), coverage,
 mutants, the four-state and scan-shift scripts, constraints for both
 modes, the flow from synthesis to GDS and views (each view read back by
-OpenROAD, KLayout or OpenSTA, `runs/views-1.rst`), stages that rerun when
-the content of their inputs changes, integration notes
-(`doc/integration.rst`), detailed routing with no marker left, a metal-free ECO stage (flavour swaps of data-path and
-clock-leaf cells, `runs/eco-5.rst`), `make signoff` from a clean checkout
-with one whole run of the sign-off command (`runs/signoff-9.rst`), and the
-checks that passed in it: lock, design, bench, coverage, mutants, gatesim,
-equivalence, RTL match, structure, crossings, placement, macros, grid,
-routing, DRC, LVS, power, IR drop, corners, parasitics, SDC, constrained
-paths, exceptions, goals, setup at every corner and port-register skew.
+OpenROAD, KLayout or OpenSTA, also from the clean checkout of `signoff-10`),
+stages that rerun when the content of their inputs changes, integration
+notes (`doc/integration.rst`), detailed routing with no marker left, a
+metal-free ECO stage (flavour swaps of data-path cells, launching registers
+and clock-leaf cells), `make signoff` from a clean checkout with a whole run
+of the sign-off command (`runs/signoff-10.rst`), and the checks that passed
+in it: lock, size, design, bench, coverage, mutants, gatesim, equivalence,
+RTL match, structure, crossings, placement, macros, grid, routing, DRC,
+LVS, power, IR drop, corners, parasitics, clocks (clock slew and
+port-register skew), SDC, constrained paths, exceptions and goals. Setup
+and hold at every corner pass on the ECO stage of 8845cde (`eco-8`), on
+the routing of `signoff-10`.
 
-Open (each with its figure and cause in `signoff/pending`). The figures
-below are from the whole sign-off run `signoff-9`, whose database is still
-the best one signed off. Run `route-9` (flow 3f488f2, `runs/route-9.rst`)
-is the first route of the new clock stage. The sign-off command's timing
-groups on it give setup -16.0 ps at SS (one port path), FF hold -4.7 ps on
-5 endpoints and 15 slew pins at SS, all worse than `signoff-9`; its other
-figures below are from the flow's extraction:
+Open:
 
-- Hold at FF: -2.4 ps on 3 endpoints in `signoff-9`, the worst into the
-  sequencer's descriptor register `u_seq.desc[140]`, whose capture clock
-  passed a trim cell that legalisation had put across an SRAM pin channel
-  from its repeater. The clock stage now cuts every leaf into compact flop
-  groups and legalises the tree before the trim (`runs/cts-7.rst`). In
-  `route-9` the swaps left FF hold at -8.0 ps (flow extraction), on leaves
-  whose trim cells, chosen from placement estimates, no longer match the
-  routed arrivals.
-- Clock slew is closed on `route-9`: the sign-off command's clocks group
-  passes, with the worst clock pin at 29.7 ps at TT (limit 60 ps; 110.9 ps
-  on 72 pins in `signoff-9`) and port and stall registers within 29.6 ps of
-  their mean at SS (limit 45.5 ps). The flop groups of `cts-9` did it; the
-  descriptor registers' leaf buffers had stood in a pin channel up to 38 um
-  from their flops.
-- Slew: 12 pins at SS in `signoff-9`. The global route now repairs slew to
-  20% under the limit. The routed ECO round that adds buffers
-  (`make eco-route`) stopped three times on DRT-1231 in `route-9` and is not
-  in the default path yet.
-- Setup in `route-9`: -36.5 ps at SS after routing and +6.0 ps after the
-  swaps on the flow's extraction, -16.0 ps on sign-off's, against +0.4 ps
-  at global route. The routing loss is the trim again, with 37 ps of skew
-  on the worst path.
+- Slew (`rdoq:electrical` in `signoff/pending`): 15 pins at SS, 27 at FF,
+  all loads of one net (`net19804`) whose SLVT BUFx10 drives 104 inputs of
+  the backtrace's beat data packed into 8 by 14 um. It needs buffers. The
+  routed ECO round that adds them (`make eco-route`) stopped three times on
+  DRT-1231 in `route-9` and is not in the default path yet.
+- Slack in a whole run: `signoff-10` (ECO of 4df35ea) missed setup by
+  16.0 ps at SS and FF hold by 4.7 ps. The ECO stage now reads the SDC
+  after the routed parasitics (the port delays had counted from a register
+  26 ps early at SS, `eco-6`), swaps launching registers to RVT where a
+  hold path has no cell left (`eco-7`) and may speed a port register's own
+  leaf buffer (`eco-8`). With these, the sign-off command's slack group
+  passes on the same routing, with 0.02 ps of FF hold to spare. The next
+  whole run must show it again on the routing of the current flow.
+- Release: the release run (`--release`) has been made only on `signoff-9`'s
+  database (`runs/release-1.rst`); see `doc/release-1.0.rst`.
 - Clock cells in pin channels: 127 in `cts-9`. Two trials that kept them
   out failed (`cts-11`, `cts-12`).
-- Depth of the tree: flops are clocked 508 to 563 ps after the edge at SS.
+- Depth of the tree: flops are clocked 402 to 645 ps after the edge at SS.
   Ten delay buffers in a row balance the ungated registers against the
   gated trees; `-balance_levels` does not change them (`cts-10`).
 - Cell count. The synthesized netlist is about three times the statement's
