@@ -101,8 +101,10 @@ Open:
   leaf buffer (`eco-8`). With these, the sign-off command's slack group
   passes on the same routing, with 0.02 ps of FF hold to spare. The next
   whole run must show it again on the routing of the current flow.
-- Release: the release run (`--release`) has been made only on `signoff-9`'s
-  database (`runs/release-1.rst`); see `doc/release-1.0.rst`.
+- Release 1.0 (`doc/release-1.0.rst`) is the database and views of run
+  `signoff-9` (commit b07a689), and is not signed off: its release run
+  (`--release`, `runs/release-1.rst`) gave `SIGNOFF FAIL` on slack, clocks
+  and electrical. No release run has been made on `signoff-10`'s build.
 - Clock cells in pin channels: 127 in `cts-9`. Two trials that kept them
   out failed (`cts-11`, `cts-12`).
 - Depth of the tree: flops are clocked 402 to 645 ps after the edge at SS.
