@@ -86,10 +86,11 @@ if {$slvt_pct > $slvt_limit_pct} {
 }
 
 # Timing with the tree propagated
+# The SDC is read after the parasitics: its port budgets follow the mean
+# clock arrival of a reference register, which is taken when the SDC is
+# read, so that it must see the same wires as the sign-off command does.
 set ::clock_tree_built 1
-read_sdc $sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
 set routed 0
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {
@@ -107,6 +108,8 @@ if {$routed} {
   puts "note: $database has no routing, so parasitics are estimated from placement"
   estimate_parasitics -placement
 }
+read_sdc $sdc
+set_propagated_clock [all_clocks]
 
 # Clock tree
 # Before the tree is built, a clock net or a gated branch still has every
