@@ -14,6 +14,23 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
+# Fanout bound
+# The timing-driven global placement buffers high-fanout nets with up to 111
+# loads a buffer and packs each net's loads tightly. In run signoff-10 one
+# such net, a BUFx10 driving 106 loads of the backtrace's beat data within
+# 8 by 14 um, routed with up to 3.0 kohm from the driver to a load and broke
+# the slew limit at every corner, although its estimate at global route lay
+# under the repair margin. A second repair with a bound of 64 loads a driver
+# splits the nets of more loads (69 nets, 103 buffers in run route-10). It
+# runs with scan_en constant again: the bound in the first repair, with
+# scan_en free, had not ended after 30 minutes. The bound is the flow's own:
+# the sign-off constraints set none, and clock nets are left to the clock
+# stage. Later timing repair has no bound and may take some of these
+# buffers out again: after the clock stage of route-10, 11 nets had 65 to
+# 89 loads, none of them over a limit at the end.
+set_max_fanout 64 [current_design]
+repair_design
+
 # Timing repair, LVT first and SLVT where a path needs it
 repair_timing -setup -repair_tns 100 -max_passes 4
 report_design_area

@@ -509,3 +509,23 @@ figures and is written by ``signoff run --record``.
      - 0 router markers, 0 DRC markers beyond the stock classes, LVS clean
      - 172,302 placed
      - 25,449 cells, 57,816 die
+   * - ``signoff-11``
+     - 39ad550, 2e7b900 (``make signoff`` in a clean worktree)
+     - synthesis to global route repeat ``signoff-10`` and ``cts-13`` exactly; the route stage's memory guard stopped the run (41 GB free for 44 GB needed, a trial ran beside it); no sign-off figure
+     - +1.4 (SS, global route)
+     - 0
+     - +9.7 SS, +1.2 FF (global route)
+     - 0
+     - not routed
+     - 
+     - 
+   * - ``route-10``
+     - 39ad550, placement stage of this row's commit (2e7b900 otherwise), from ``signoff-11``'s global placement
+     - fanout bound of 64 in a second placement repair (69 nets, 103 buffers), clock stage to finish, sign-off ``slack`` and ``electrical`` groups with ``--record``: every item passes, the electrical pending row goes
+     - +1.1 (SS, sign-off)
+     - 0
+     - +8.4 SS, +5.7 TT, +1.3 FF, both modes
+     - 0
+     - 0 router markers after iteration 4; DRC and LVS not run
+     - 
+     - 

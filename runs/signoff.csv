@@ -8,11 +8,11 @@ rdoq,core_area_um2,55592.6
 rdoq,die_area_um2,57815.5
 rdoq,excepted_endpoints,2576
 rdoq,exceptions,16
-rdoq,hold_slack_ns,-0.004728
+rdoq,hold_slack_ns,0.001328
 rdoq,max_delays_ns,0.909
 rdoq,period_ns,0.909
 rdoq,power_mw,150.823
-rdoq,setup_slack_ns,-0.015973
+rdoq,setup_slack_ns,0.001107
 rdoq,synth_cells,156772
 rdoq,timed_endpoints,111435
 rdoq,wire_length_um,1.01399e+06
