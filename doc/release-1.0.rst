@@ -164,7 +164,8 @@ next whole run judges it again.
 Open items
 ----------
 
-These rows stand in the pending list of the sign-off configuration:
+These rows stood in the pending list of the sign-off configuration at this
+release's commit (b07a689):
 
 .. list-table::
    :header-rows: 1
@@ -203,8 +204,13 @@ miss, and no release run was made on it, so this release keeps the
 database and views of ``signoff-9``. On ``signoff-10``'s routing, the ECO
 stage of 8845cde meets every timing item of the sign-off command (run
 ``eco-8``), which is why ``rdoq:slack`` no longer stands in
-``signoff/pending``. The next whole run, with its release run, is to
-replace this release's database.
+``signoff/pending``. The placement stage of bc03fd4 then bounds fanout at
+64 loads a driver, and on that flow's own routing (run ``route-10``) the
+sign-off command's slack and electrical groups pass every item (setup
++1.1 ps at SS, hold +1.3 ps at FF, no slew pin over its limit), so
+``signoff/pending`` is empty. ``route-10`` ran only those two groups. The
+next whole run, with its release run, is to replace this release's
+database.
 
 Not covered
 -----------

@@ -23,12 +23,18 @@ every other check passed or not applicable (`runs/signoff-10.rst`). Its
 routing is byte for byte that of run `route-9`. Figures come from that run
 and from the project's own checks in it, unless a row says otherwise.
 
-The flow has changed since 4df35ea in its ECO stage and in when each stage
-reads the SDC. On the same routing, the ECO stage of 8845cde meets every
-timing item of the sign-off command (run `eco-8`: setup +4.2 ps at SS, hold
-+0.02 ps at FF), so the slack row is no longer pending. The change to the
-earlier stages (run `cts-13`, 59b0c20) was judged at global route, and no
-whole run has been made from it yet.
+The flow has changed since 4df35ea: the ECO stage (`eco-6` to `eco-8`),
+when each stage reads the SDC (`cts-13`), and a fanout bound in the
+placement repair (`route-10`, bc03fd4). Run `route-10` took the current
+flow from placement to a finished database (the same global placement as
+`signoff-10`) and ran the sign-off command's slack and electrical groups on
+it: every item passes, at every corner and in both modes (setup +1.1 ps at
+SS, hold +1.3 ps at FF, no slew or capacitance pin over its limit), so
+`signoff/pending` is now empty. The other sign-off checks were not run on
+that build, and no whole clean run of the current flow has been made: run
+`signoff-11` (2e7b900) stopped at the route stage's memory guard. The
+slack figures in `runs/signoff.csv` are `route-10`'s, the others
+`signoff-10`'s.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
@@ -44,9 +50,9 @@ whole run has been made from it yet.
 | starting utilization | 52% | 52.0% (61.4% final) | `signoff-10` (measure) |
 | SLVT share | at most 35% | 1.06% of cells (1,824) | `signoff-10` (measure) |
 | global route | no overflow, signals on M2 to M7 | 0 overflow, 26.8% usage | `signoff-10` |
-| setup at SS 0.63 V 100 C, 5% OCV, 27 ps | 909 ps period | -16.0 ps at SS on one port path (in_data[3] to u_in_skid.in_ready), +125.6 at TT, +174.3 at FF; met in shift. ECO of 8845cde on the same routing: +4.2 ps at SS | `signoff-10`; `eco-8` (sign-off slack group) |
-| hold at SS, TT and FF | no miss | +1.1 ps SS, +1.2 ps TT, -4.7 ps FF (5 endpoints, -10.4 ps in all), the same in shift. ECO of 8845cde on the same routing: +7.2, +2.6, +0.02 ps | `signoff-10`; `eco-8` (sign-off slack group) |
-| slew, capacitance, fanout | Liberty and SDC limits | 15 pins over 0.32 ns at SS (worst 0.328 ns), 21 at TT, 27 at FF (worst 0.351 ns), all on one net | `signoff-10` |
+| setup at SS 0.63 V 100 C, 5% OCV, 27 ps | 909 ps period | +1.1 ps at SS (register to register, lane 2 branch costs), +148.1 at TT, +200.2 at FF; met in shift. Whole run `signoff-10`: -16.0 ps at SS on one port path (in_data[3] to u_in_skid.in_ready) | `route-10` (bc03fd4, sign-off slack group); `signoff-10` |
+| hold at SS, TT and FF | no miss | +8.4 ps SS, +5.7 ps TT, +1.3 ps FF (in_hdr to u_in_skid.head_valid), the same in shift. Whole run `signoff-10`: +1.1, +1.2, -4.7 ps (5 endpoints at FF) | `route-10` (bc03fd4, sign-off slack group); `signoff-10` |
+| slew, capacitance, fanout | Liberty and SDC limits | no pin over at any corner: worst slew 0.305 ns at SS, 0.284 ns at FF (limit 0.32 ns), worst load 20.8 fF (limit 23.04 fF); the SDC and Liberty set no fanout limit. Whole run `signoff-10`: 15 pins over at SS (worst 0.328 ns), 21 at TT, 27 at FF (worst 0.351 ns), all on one net | `route-10` (bc03fd4, sign-off electrical group); `signoff-10` |
 | clock insertion and skew, `clk` | small | 402.3 to 644.7 ps at SS over every clock pin, 231.5 to 373.6 ps at FF; flop spread 100.8 ps at SS | `signoff-10` (measure and sign-off) |
 | clock edges and port-register skew | sign-off's limits | clock slew at TT at most 29.7 ps (limit 60 ps); port registers within 31.2 ps of their mean at SS (limit 45.5 ps) | `signoff-10` |
 | stall net | one cycle, no exception | six copies, 221 loads; worst setup slack +10.9 ps (lane 0 copy, 48 loads) | `signoff-10` (measure) |
@@ -82,25 +88,27 @@ of the sign-off command (`runs/signoff-10.rst`), and the checks that passed
 in it: lock, size, design, bench, coverage, mutants, gatesim, equivalence,
 RTL match, structure, crossings, placement, macros, grid, routing, DRC,
 LVS, power, IR drop, corners, parasitics, clocks (clock slew and
-port-register skew), SDC, constrained paths, exceptions and goals. Setup
-and hold at every corner pass on the ECO stage of 8845cde (`eco-8`), on
-the routing of `signoff-10`.
+port-register skew), SDC, constrained paths, exceptions and goals. Setup,
+hold, slew and capacitance at every corner pass on the current flow's
+routing (`route-10`, bc03fd4), in the sign-off command's slack and
+electrical groups.
 
 Open:
 
-- Slew (`rdoq:electrical` in `signoff/pending`): 15 pins at SS, 27 at FF,
-  all loads of one net (`net19804`) whose SLVT BUFx10 drives 104 inputs of
-  the backtrace's beat data packed into 8 by 14 um. It needs buffers. The
-  routed ECO round that adds them (`make eco-route`) stopped three times on
-  DRT-1231 in `route-9` and is not in the default path yet.
-- Slack in a whole run: `signoff-10` (ECO of 4df35ea) missed setup by
-  16.0 ps at SS and FF hold by 4.7 ps. The ECO stage now reads the SDC
-  after the routed parasitics (the port delays had counted from a register
-  26 ps early at SS, `eco-6`), swaps launching registers to RVT where a
-  hold path has no cell left (`eco-7`) and may speed a port register's own
-  leaf buffer (`eco-8`). With these, the sign-off command's slack group
-  passes on the same routing, with 0.02 ps of FF hold to spare. The next
-  whole run must show it again on the routing of the current flow.
+- A whole clean run of the current flow (`make signoff` with `--record`)
+  and then a release run on its build. Slack and slew, the last two checks
+  that `signoff-10` left open, pass in `route-10`, with thin margins:
+  setup +1.1 ps at SS on a register-to-register path and hold +1.3 ps at
+  FF on the input `in_hdr`. Run `signoff-11` (2e7b900) stopped before
+  detailed routing, at the route stage's memory guard, because a trial ran
+  beside it; nothing may run beside a clean run's route stage.
+- Slew, to be shown again in the whole run: `signoff-10` had 15 pins at
+  SS and 27 at FF, all loads of one net of 106 loads
+  packed into 8 by 14 um. The placement stage now bounds
+  fanout at 64 (bc03fd4), and in `route-10` no pin is over the limit
+  (worst 0.305 ns at SS against 0.32). The routed ECO round
+  (`make eco-route`, not in the default path) stopped on DRT-1231 in
+  `route-9` and was not tried again.
 - Release 1.0 (`doc/release-1.0.rst`) is the database and views of run
   `signoff-9` (commit b07a689), and is not signed off: its release run
   (`--release`, `runs/release-1.rst`) gave `SIGNOFF FAIL` on slack, clocks
