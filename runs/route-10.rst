@@ -164,5 +164,43 @@ What it shows, and what it does not
   setup at SS is 3.1 ps under ``eco-8``'s on the older routing.
 - Not run on this build: every other sign-off check (lock, bench and the
   front-end checks, placement, macros, grid, routing, DRC, LVS, power, IR,
-  clocks, SDC and the rest), the views and ``make checks``. A whole clean
-  run of the flow with this change has not been made.
+  clocks, SDC and the rest) and the views. A whole clean run of the flow
+  with this change has not been made.
+
+The project's checks
+--------------------
+
+``make checks`` on the same build (bc03fd4; its ``measure`` step first
+rebuilt synthesis and the floorplan in the build folder, since the trial
+had started from global placement and had no ``1_floorplan.odb``): every
+check passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``signoff-10``
+     - ``route-10``
+   * - four-state run after reset
+     - no control output unknown
+     - no control output unknown
+   * - scan shift, 17 chains
+     - 1,699 shift cycles, every chain arrives
+     - 1,699 shift cycles, every chain arrives (172,009 cells in the
+       netlist)
+   * - utilization at the start and at the end
+     - 52.0%, 61.4%
+     - 52.0%, 61.3%
+   * - SLVT share
+     - 1.06% (1,824 cells)
+     - 1.01% (1,729 of 172,000 cells)
+   * - ``clk`` insertion at SS and FF
+     - 402.3 to 644.7 ps, 231.5 to 373.6 ps
+     - 406.2 to 630.0 ps, 233.7 to 373.3 ps
+   * - stall net, worst setup slack
+     - +10.9 ps (lane 0 copy)
+     - +11.8 ps (lane 1 copy); measure now reads the SDC after the
+       parasitics (ac9e5c5)
+   * - clock-slew script, both modes at SS and FF
+     - pass
+     - pass
