@@ -526,6 +526,6 @@ figures and is written by ``signoff run --record``.
      - 0
      - +8.4 SS, +5.7 TT, +1.3 FF, both modes
      - 0
-     - 0 router markers after iteration 4; DRC and LVS not run
+     - 0 router markers after iteration 4; DRC and LVS pass (sign-off, partial run)
      - 
      - 

@@ -162,10 +162,17 @@ What it shows, and what it does not
 - The extra buffer level costs setup before repair (-94.5 ps at placement
   against -15.7), which placement's timing repair takes back; at the end,
   setup at SS is 3.1 ps under ``eco-8``'s on the older routing.
+- A second partial run, ``signoff run signoff/rdoq.toml --only
+  clocks,drc,lvs -j 12`` on the same build: DRC passes (3 of 3 items, on
+  123 of the die's 612 windows, with the 18 rule classes that stock blocks
+  break left unjudged, as in every run), and LVS passes (7 of 7 items; the
+  kit has no LVS deck, so the GDS's metal and vias were traced to the
+  cells' pins). The clocks check of that run had not ended when this
+  record was written and is not reported here.
 - Not run on this build: every other sign-off check (lock, bench and the
-  front-end checks, placement, macros, grid, routing, DRC, LVS, power, IR,
-  clocks, SDC and the rest) and the views. A whole clean run of the flow
-  with this change has not been made.
+  front-end checks, placement, macros, grid, routing, power, IR, SDC and
+  the rest) and the views. A whole clean run of the flow with this change
+  has not been made.
 
 The project's checks
 --------------------
