@@ -30,8 +30,8 @@ flow from placement to a finished database (the same global placement as
 `signoff-10`) and ran the sign-off command's slack and electrical groups on
 it: every item passes, at every corner and in both modes (setup +1.1 ps at
 SS, hold +1.3 ps at FF, no slew or capacitance pin over its limit), so
-`signoff/pending` is now empty. The other sign-off checks were not run on
-that build, and no whole clean run of the current flow has been made: run
+`signoff/pending` is now empty. DRC and LVS also pass on that build (a
+second partial run); the other sign-off checks were not run on it, and no whole clean run of the current flow has been made: run
 `signoff-11` (2e7b900) stopped at the route stage's memory guard. The
 slack figures in `runs/signoff.csv` are `route-10`'s, the others
 `signoff-10`'s.
