@@ -73,7 +73,9 @@ Figures
    * - detailed route
      - markers after iterations 0 to 4
      - 50,733 / 7,047 / 4,609 / 119 / 0 (``route-9``)
-     - 49,995 / 7,057 / 4,576 / 6 / 0
+     - 49,995 / 7,057 / 4,576 / 101 / 6, and 0 after the router's last
+       pass (this figure read again from the log for ``signoff-12``; it
+       first left out the 101)
    * - detailed route
      - time, peak memory
      - 2 h 9 min, 48.8 GB (``signoff-10``)
