@@ -5,12 +5,12 @@ Release 1.0 hands the ``rdoq`` macro to chip integration. It is the joint
 Cb-Cr trellis quantizer of the VVC encoder, one flat ASAP7 block at 1.1 GHz
 with nine SRAM macros, and the SoC places two instances of it.
 
-**The release is not signed off.** The latest whole sign-off run,
-``signoff-9``, ended ``SIGNOFF OPEN`` with hold, clock slew and signal slew
-still open (see Open items below). The views are those of that run, built
-from the best routed database, and every figure below names the run that
-gave it. When a whole run gives ``SIGNOFF PASS``, its name, commit and
-figures take the place of these.
+**The release is signed off.** Run ``signoff-12`` rebuilt the block from a
+clean checkout of e2fa761 with ``make signoff`` and gave ``SIGNOFF PASS``,
+the project's own checks passed in the same target, and the release run on
+its build (``release-2``, ``--release``) gave ``SIGNOFF PASS`` as well.
+Nothing stands in ``signoff/pending``. Every figure below names the run
+that gave it.
 
 Source
 ------
@@ -22,7 +22,7 @@ Source
    * - item
      - value
    * - release commit and run
-     - b07a689, run ``signoff-9``
+     - e2fa761, run ``signoff-12``
    * - RTL
      - frozen at 39ad550
    * - sign-off command
@@ -32,17 +32,18 @@ Source
        from synthesis, writes the views, and runs the sign-off command and
        the project's own checks
 
-In run ``signoff-9`` the route stage stopped at its own memory check (43 GB
-needed, 36 GB free, with other jobs on the machine). The rest of the target
-(``make views``, the sign-off command, ``make checks``) was then run in the
-same build folder. The routed database is byte for byte that of run
-``route-7``, and the ECO stage made the 196 flavour swaps of run ``eco-5``.
+Run ``signoff-12`` rebuilt every stage in one piece, with nothing else
+running beside it, and its layout is that of run ``route-10`` (the same
+final DEF and netlist, byte for byte).
 
 Views
 -----
 
 ``make views`` writes the views from an existing build, and ``make signoff``
-writes them from a clean one. Paths are under ``build/rdoq/``.
+writes them from a clean one. Each is read back once in the same target:
+the abstract and both timing models by OpenROAD with the block instantiated
+in a small top, the GDS by KLayout, and the netlist with its parasitics by
+OpenSTA. Paths are under ``build/rdoq/``.
 
 .. list-table::
    :header-rows: 1
@@ -61,10 +62,11 @@ writes them from a clean one. Paths are under ``build/rdoq/``.
        VDD and VSS on M9; M1 to M9 obstructed over the outline
    * - timing model, SS
      - ``views/rdoq_ss.lib``
-     - 0.63 V, 100 C, written from the functional constraints
+     - 0.63 V, 100 C, written from the functional constraints with only
+       this corner loaded
    * - timing model, FF
      - ``views/rdoq_ff.lib``
-     - 0.77 V, 0 C, written from the functional constraints
+     - 0.77 V, 0 C, written the same way in a session of its own
    * - netlist
      - ``views/rdoq.v``
      - the final netlist, without fillers and tap cells
@@ -72,14 +74,13 @@ writes them from a clean one. Paths are under ``build/rdoq/``.
      - ``views/rdoq.spef``
      - extracted from the final layout with the kit's extraction rules
    * - constraints, functional mode
-     - ``views/rdoq.sdc``
+     - ``views/rdoq_func.sdc``
      - ``constraints/func.sdc`` as read on the final layout, with
        propagated clocks and the port budgets tied to a register at the
        mean clock arrival
    * - constraints, scan shift
-     - ``constraints/shift.sdc``
-     - the committed file; the views step of run ``signoff-9`` wrote no
-       shift-mode SDC
+     - ``views/rdoq_shift.sdc``
+     - ``constraints/shift.sdc`` as read on the final layout
    * - scan chains
      - ``scan_chains.json``
      - the order of every chain, written by the finish stage
@@ -101,43 +102,49 @@ Results
    * - TU interval, 32x32 back to back
      - at most 1,040 cycles
      - 1,026 cycles
-     - ``signoff-9``
+     - ``signoff-12``
    * - latency, 32x32, last input to first output
      - at most 2,150 cycles
      - 1,088 cycles
-     - ``signoff-9``
+     - ``signoff-12``
    * - synthesized cells, as the size check counts them
      - at most 300,000
      - 148,455 (156,772 in all)
-     - ``size-1``
+     - ``signoff-12``
    * - die
      - at most 58,000 um2, aspect 2.15 to 2.25
      - 356.886 x 162.000 um, 57,815 um2, aspect 2.203
-     - ``signoff-9``
+     - ``signoff-12``
    * - setup at SS, TT, FF
      - no miss
-     - +5.6, +145.8, +191.0 ps
-     - ``signoff-9``
+     - +1.1, +148.1, +200.2 ps
+     - ``signoff-12``
    * - hold at SS, TT, FF
      - no miss
-     - +1.3, +2.0, -2.4 ps
-     - ``signoff-9``
+     - +8.4, +5.7, +1.3 ps
+     - ``signoff-12``
    * - clock slew at TT
      - 60 ps
-     - 110.9 ps on 72 of 27,178 pins
-     - ``signoff-9``
+     - 28.0 ps at most, on 27,178 pins
+     - ``signoff-12``
+   * - port registers from the mean flop arrival at SS
+     - 45.5 ps
+     - 25.1 ps
+     - ``signoff-12``
    * - slew at SS and FF
      - 0.32 ns
-     - 12 pins over at SS (0.362 ns), 5 at FF (0.321 ns)
-     - ``signoff-9``
+     - 0.305 and 0.284 ns at most
+     - ``signoff-12``
    * - power, workload at TT
      - reported
-     - 146.5 mW, an estimate
-     - ``signoff-9``
+     - 150.8 mW, an estimate
+     - ``signoff-12``
    * - static drop per rail
      - 3%
-     - 0.85% VDD, 0.75% VSS, an estimate
-     - ``signoff-9``
+     - 0.85% VDD, 0.76% VSS, an estimate
+     - ``signoff-12``
+
+Setup at SS and hold at FF pass with little margin (+1.1 and +1.3 ps).
 
 The power and the drop rest on the typical-only SRAM model, and so do the
 outline, SRAM timing at SS and FF, and the SRAM clock taps. The integration
@@ -146,71 +153,30 @@ notes list these estimates.
 What is signed off
 ------------------
 
-Nothing is signed off until a whole run gives ``SIGNOFF PASS``. Run
-``signoff-9`` passed 24 checks: lock, design, bench, coverage, mutants,
-gatesim, equivalence, RTL match, structure, crossings, placement, macros,
-grid, routing, DRC, LVS, power, IR drop, corners, parasitics, SDC,
-constrained paths, exceptions and goals. Six did not apply (frozen,
-antenna, rebuilt, levels, faults, record). The project's own checks passed
-in the same run: the four-state simulation after reset, the scan shift
-through all 17 chains of the final netlist, the measured figures and the
-clock-slew script.
+Run ``signoff-12`` passed 28 checks: lock, size, design, bench, coverage,
+mutants, gatesim, equivalence, RTL match, structure, crossings, placement,
+macros, grid, routing, DRC, LVS, power, IR drop, corners, parasitics,
+slack, electrical, clocks, SDC, constrained paths, exceptions and goals.
+Six did not apply: frozen, antenna (the kit has no antenna rules),
+rebuilt, levels, faults, and record (the run wrote the record). The
+project's own checks passed in the same target: the four-state simulation
+after reset, the scan shift through all 17 chains of the final netlist
+(1,699 shift cycles), the measured figures and the clock-slew script.
 
-Size was open in ``signoff-9`` against the earlier bar of 144,000 cells. Run
-``size-1`` passes it against the 300,000-cell ceiling that now stands in the
-limits, with the same 148,455 cells, so its pending row was removed. The
-next whole run judges it again.
+What the checks rest on is stated in their notes: the SRAMs are black
+boxes taken as their LEF pins in DRC and LVS, the kit has no LVS deck (the
+GDS's metal and vias were traced to the cells' pins), DRC ran on 123 of the
+die's 612 windows and leaves 18 rule classes that stock blocks break
+unjudged, and paths into and out of the SRAMs are timed on a typical-only
+model.
 
-Open items
-----------
+Release run
+-----------
 
-These rows stood in the pending list of the sign-off configuration at this
-release's commit (b07a689):
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 40 46
-
-   * - row
-     - figure (run ``signoff-9``)
-     - cause
-   * - ``rdoq:slack``
-     - hold -2.4 ps at FF on 3 endpoints (-2.9 ps in all), in both modes;
-       the worst is ``u_in_skid.head_data[8]`` to ``u_seq.desc[140]``
-     - the capture clock passes a trim delay cell that legalisation put on
-       the far side of an SRAM pin channel from the repeater it feeds
-       (run ``eco-5``)
-   * - ``rdoq:electrical``
-     - 12 pins over the 0.32 ns slew limit at SS (worst 0.362 ns), 5 at FF
-       (worst 0.321 ns), in both modes
-     - two nets whose drivers are already SLVT need buffers, which the
-       metal-free ECO stage does not add (run ``eco-1``)
-   * - ``rdoq:clocks``
-     - clock slew up to 110.9 ps at TT against 60 ps on 72 of 27,178 clock
-       pins, in both modes; port-register skew passes
-     - the sequencer's descriptor-register leaves, whose buffers stand up to
-       34 um from their flops on wires that the router took on M3
-       (runs ``route-7``, ``signoff-9``)
-
-The flow has since changed its clock stage (run ``cts-9``): every leaf is
-cut into compact flop groups with a buffer each, and the tree is legalised
-before the trim. Run ``signoff-10`` rebuilt that flow (4df35ea) from a
-clean checkout, wrote and read back every view, and ran the whole sign-off
-command: ``SIGNOFF OPEN`` with 26 checks passed, clocks closed (clock slew
-at TT 29.7 ps, port registers within 31.2 ps), and slack (setup -16.0 ps at
-SS, FF hold -4.7 ps on 5 endpoints) and electrical (15 slew pins at SS, 27
-at FF, on one net) open. Its setup miss is larger than this release's hold
-miss, and no release run was made on it, so this release keeps the
-database and views of ``signoff-9``. On ``signoff-10``'s routing, the ECO
-stage of 8845cde meets every timing item of the sign-off command (run
-``eco-8``), which is why ``rdoq:slack`` no longer stands in
-``signoff/pending``. The placement stage of bc03fd4 then bounds fanout at
-64 loads a driver, and on that flow's own routing (run ``route-10``) the
-sign-off command's slack and electrical groups pass every item (setup
-+1.1 ps at SS, hold +1.3 ps at FF, no slew pin over its limit), so
-``signoff/pending`` is empty. ``route-10`` ran only those two groups. The
-next whole run, with its release run, is to replace this release's
-database.
+``signoff run signoff/rdoq.toml --release`` ran on the build of
+``signoff-12`` from a second checkout of the same commit (run ``release-2``,
+``runs/release-2.rst``) and gave ``SIGNOFF PASS`` with 29 checks passed,
+its record check among them.
 
 Not covered
 -----------
@@ -225,7 +191,14 @@ Not covered
 - The capture cycle of scan test is not timed, and no test patterns exist.
 - Nothing was checked at chip level: placement of the two instances, the
   connection of the chip's grid, or two instances on one rate ring.
-- The sign-off command's release run (``--release``, run ``release-1``) was
-  made on this release's database: ``SIGNOFF FAIL``, with slack, clocks
-  and electrical failed as in ``signoff-9`` and 25 checks passed
-  (``runs/release-1.rst``).
+
+Earlier database
+----------------
+
+Before this release, release 1.0 stood for the database and views of run
+``signoff-9`` (b07a689), which was not signed off. Its release run
+(``release-1``) gave ``SIGNOFF FAIL`` with slack, clocks and electrical
+failed: hold -2.4 ps at FF on 3 endpoints, clock slew up to 110.9 ps at TT
+on 72 pins, and 12 slew pins at SS and 5 at FF. The clock stage of run
+``cts-9``, the ECO stage of run ``eco-8`` and the fanout bound of run
+``route-10`` closed them.
