@@ -9,9 +9,9 @@ test ports on the north edge. The two instances share nothing inside, so
 each is placed, clocked and supplied on its own. The only link between them
 that the chip may add is a shared rate ring (see Rate ring below).
 
-Every figure on this page comes from run ``signoff-9`` and its views unless
-the text names another run. The design is not yet signed off, and the open
-items are listed in the release notes (*Rapakivi-RDOQ release 1.0*). Figures
+Every figure on this page comes from run ``signoff-12`` and its views unless
+the text names another run. The block is signed off in that run, and the
+release notes (*Rapakivi-RDOQ release 1.0*) list what the sign-off covers. Figures
 that rest on the typical-only SRAM model are marked as estimates and are
 collected at the end.
 
@@ -73,12 +73,12 @@ Clocks
    * - ``clk``
      - M5, x = 178.4 um, north
      - 909 ps (1.1 GHz); 10 ns in shift
-     - 542.7 / 399.6 / 318.5 ps
+     - 534.2 / 392.6 / 312.3 ps
      - 5.5 / 5.8 fF
    * - ``ring_clk``
      - M5, x = 43.8 um, north
      - 10 ns (100 MHz); 10 ns in shift
-     - 181.8 / 133.2 / 105.8 ps
+     - 181.1 / 132.6 / 105.3 ps
      - 4.1 / 4.6 fF
 
 The two clocks are asynchronous to each other. Inside the block, ``clk``
@@ -99,35 +99,34 @@ The Liberty models carry the insertion from each clock pin as
      - max, rise / fall
    * - ``clk``
      - SS (0.63 V, 100 C)
-     - 422.8 / 451.5
-     - 655.4 / 695.3
+     - 412.1 / 447.4
+     - 583.5 / 630.4
    * - ``clk``
      - FF (0.77 V, 0 C)
-     - 252.6 / 259.4
-     - 391.0 / 407.3
+     - 243.7 / 249.6
+     - 354.4 / 371.4
    * - ``ring_clk``
      - SS
-     - 158.4 / 174.4
-     - 176.8 / 211.0
+     - 157.7 / 173.7
+     - 176.7 / 210.9
    * - ``ring_clk``
      - FF
-     - 94.1 / 95.9
-     - 107.0 / 111.0
+     - 93.4 / 95.2
+     - 106.9 / 110.9
 
 The project's own measurement over every clock pin of the final layout
-gives 416.4 to 705.6 ps at SS and 241.8 to 408.1 ps at FF for ``clk``, close
-to the Liberty figures.
+gives 406.2 to 630.0 ps at SS and 233.7 to 373.3 ps at FF for ``clk``, close to the Liberty figures.
 
 The block's port budgets count from the mean arrival of its clock at its
 flops, not from the clock pin. The logic outside is assumed to be clocked at
-the same moment as the block's port registers, which stand within 40.5 ps of
-that mean (limit 45.5 ps). The chip's clock tree must therefore reach the
-``clk`` pin early by about the mean insertion, 542.7 ps at SS and 318.5 ps at
-FF, and the ``ring_clk`` pin by 181.8 and 105.8 ps. A clock tree tool that
-reads the insertion attributes above can do this. If the pin were clocked
-together with the neighbours instead, every port arc would move by the
-insertion, and the latest east output would come 916 ps after the
-neighbours' edge at SS, more than a whole cycle.
+the same moment as the block's port registers, which stand within
+25.1 ps of that mean (limit 45.5 ps). The chip's clock tree must
+therefore reach the ``clk`` pin early by about the mean insertion, 534.2 ps
+at SS and 312.3 ps at FF, and the ``ring_clk`` pin by 181.1 and 105.3 ps.
+A clock tree tool that reads the insertion attributes above can do this.
+If the pin were clocked together with the neighbours instead, every port
+arc would move by the insertion, and the latest east output would come
+903 ps after the neighbours' edge at SS, more than a whole cycle.
 
 Ports and budgets
 -----------------
@@ -221,75 +220,76 @@ is read at 10 fF:
      - range, SS
    * - ``in_valid``, ``in_hdr``, ``in_data``
      - setup / hold
-     - -137.7 / 444.8
-     - -77.0 / 262.8
+     - -135.5 / 427.8
+     - -80.6 / 254.9
      -
    * - ``out_ready``
      - setup / hold
-     - -194.4 / 422.9
-     - -129.7 / 261.1
+     - -194.8 / 395.1
+     - -115.7 / 230.6
      -
    * - ``in_ready``
      - clock to output
      -
      -
-     - 786.1 to 807.4 (FF 454.8 to 455.0)
+     - 774.5 to 793.2 (FF 450.6 to 451.1)
    * - ``out_valid``, ``out_last``, ``out_data``, ``out_tu_*``
      - clock to output
      -
      -
-     - 677.5 to 916.0 (FF 391.3 to 557.2)
+     - 664.3 to 902.6 (FF 379.4 to 543.9)
    * - ``err_proto``
      - clock to output
      -
      -
-     - 825.0 to 834.1 (FF 483.9 to 484.0)
+     - 800.1 to 809.5 (FF 468.9 to 470.4)
    * - ``ring_in``, ``ring_shift``, ``ring_commit``
      - setup / hold
-     - 69.9 / 84.3
-     - 32.8 / 57.9
+     - 77.8 / 82.9
+     - 36.5 / 57.7
      -
    * - ``ring_out``
      - clock to output
      -
      -
-     - 330.2 to 343.0 (FF 185.4 to 186.0)
+     - 328.3 to 340.6 (FF 186.2 to 187.0)
    * - ``scan_in[15:0]``
      - setup / hold
-     - -288.5 / 441.0
-     - -192.6 / 263.2
+     - -285.5 / 430.8
+     - -186.1 / 257.2
      -
    * - ``scan_out[15:0]``
      - clock to output
      -
      -
-     - 668.5 to 826.4 (FF 392.7 to 501.8)
+     - 669.8 to 783.4 (FF 386.3 to 441.8)
    * - ``scan_in[16]``
      - setup / hold
-     - -37.4 / 76.4
-     - -29.9 / 53.9
+     - -32.3 / 71.1
+     - -26.8 / 50.4
      -
    * - ``scan_out[16]``
      - clock to output
      -
      -
-     - 310.9 to 317.9 (FF 175.4 to 177.5)
+     - 311.1 to 318.1 (FF 175.5 to 177.6)
    * - ``rst_n`` / ``ring_rst_n``
      - setup only
-     - -324.5 / 20.5
-     - -214.8 / -8.0
+     - -297.9 / 20.6
+     - -197.1 / -7.9
      -
 
 A negative setup means that data may reach the pin after the pin's clock
 edge. With the pin clocked early by the mean insertion, these arcs leave the
 logic outside at least the budgets of the first table. For example, the
-latest east output (``out_tu_rate``, 916.0 ps after the pin's edge at SS)
-comes 373.3 ps after the mean flop edge, which leaves 535.7 ps of the cycle
-against a budget of 450 ps. The latest west input may reach the pin 504.0 ps
-after the mean edge (909 + 137.7 - 542.7), against a budget of 400 ps.
+latest east output (``out_tu_rate``, 902.6 ps after the pin's edge at SS)
+comes 368.4 ps after the mean flop edge, which leaves
+540.6 ps of the cycle against a budget of 450 ps. The latest
+west input may reach the pin 510.3 ps after the mean edge
+(909 + 135.5 - 534.2), against a budget of 400 ps.
 
-Input capacitance is 0.7 to 5.0 fF on the data and control pins, but 28.8 fF
-on ``scan_en`` and 22.7 fF on ``test_mode`` at SS (33.2 and 23.3 fF at FF).
+Input capacitance is 0.7 to 5.9 fF on the data and control pins, but 29.0 fF
+on ``scan_en`` and 22.8 fF on ``test_mode`` at SS (33.3 and 23.3 fF at FF).
 The output tables of the models span 1.44 to 92.16 fF. The models
 carry no maximum slew or capacitance on the pins and no power.
 
@@ -359,8 +359,8 @@ take the same ``ring_clk`` and ``ring_shift``, the second instance's table
 goes in first, and a load takes 1,280 edges (12.8 us). ``ring_commit`` can
 be shared, so that both tables change together, or driven apart. The
 Liberty models leave ample room for the direct link: ``ring_out`` changes
-185.4 ps after the ``ring_clk`` pin at FF, and ``ring_in`` needs 57.9 ps of
-hold there, so with both pins clocked together the link has about 127 ps of
+186.2 ps after the ``ring_clk`` pin at FF, and ``ring_in`` needs 57.7 ps of
+hold there, so with both pins clocked together the link has about 128 ps of
 hold margin before its wire and the skew between the pins. The testbench
 drives one block, so a chain of two has not been simulated.
 
@@ -391,12 +391,12 @@ high. ``test_mode`` bypasses the reset synchronisers, so both resets act
 directly and must be held steady while the tester shifts. The SRAM enables
 stay low while ``scan_en`` is high. In functional use both pins must be
 held at 0. A shift simulation through all 17 chains of the final netlist
-(1,699 shift cycles) passes in run ``signoff-9``.
+(1,699 shift cycles) passes in run ``signoff-12``.
 
 The capture cycle (``test_mode`` high, ``scan_en`` low) is timed by
 neither mode's constraints, and the project makes no test patterns or fault
-coverage figure. Hold in the shift mode misses by the same 2.4 ps at FF as
-in the functional mode.
+coverage figure. In run ``signoff-12`` hold in the shift mode is met at
+every corner, with a worst slack of +1.3 ps at FF, the functional mode's figure.
 
 Power
 -----
@@ -433,7 +433,7 @@ reach the M9 shapes, and every stripe should be fed, because the drop below
 was analysed with all of them held at the supply. No chip-level connection
 has been built or checked here.
 
-Run ``signoff-9`` gives, at TT (0.7 V) with the activity of the workload run
+Run ``signoff-12`` gives, at TT (0.7 V) with the activity of the workload run
 (32x32 TUs back to back):
 
 .. list-table::
@@ -442,21 +442,22 @@ Run ``signoff-9`` gives, at TT (0.7 V) with the activity of the workload run
    * - figure
      - value
    * - power of one instance
-     - 146.5 mW (SRAMs 73.0, clock tree 26.8, registers 31.3,
-       combinational logic 15.5), an estimate
+     - 150.8 mW (SRAMs 73.0, clock tree 31.0, registers 31.2,
+       combinational logic 15.6), an estimate
    * - mean supply current of one instance
-     - about 209 mA (146.5 mW at 0.7 V), an estimate
+     - about 215 mA (150.8 mW at 0.7 V), an estimate
    * - static drop on VDD
      - 5.95 mV, 0.85% (limit 3%), an estimate
    * - static drop on VSS
-     - 5.28 mV, 0.75% (limit 3%), an estimate
+     - 5.29 mV, 0.76% (limit 3%), an estimate
 
 In the chip the drop of the chip's grid up to the M9 pins adds to the
 block's, so the limit of 3% per rail is shared between the two levels. If
-the block keeps the share that it measured (0.85% on VDD, 0.75% on VSS), the
-chip's grid may take at most 2.15% on VDD (about 15 mV at 0.7 V) and 2.25%
+the block keeps the share that it measured (0.85% on VDD, 0.76% on VSS), the
+chip's grid may take at most 2.15% on VDD (about 15 mV at 0.7 V) and 2.24%
 on VSS (about 16 mV) at each instance's pins. Two instances draw about
-0.42 A between them, also an estimate. Power and drop were analysed at TT only, as static figures,
+0.43 A between them, also an estimate. Power and drop were analysed at TT
+only, as static figures,
 and the activity comes from a simulation without cell delays, so glitch
 power is left out. Peak current and dynamic drop were not measured.
 
@@ -473,7 +474,7 @@ figures rest on them:
   is used at every corner with 10% derate each way.
 - The SRAM clock taps, which clock each SRAM about 55 ps ahead of its
   launching flops at FF to cover the model's 50 ps hold time.
-- The power (73.0 of the 146.5 mW), the supply current and the static drop.
+- The power (73.0 of the 150.8 mW), the supply current and the static drop.
 - The GDS, in which the SRAMs are empty cells named ``fakeram_256x128`` and
   ``fakeram_256x64``. The chip must supply their layouts, and DRC and LVS of
   their interiors have not been run.

@@ -442,8 +442,9 @@ step therefore measures every flop's arrival at SS and puts delay cells
 clock cells first gets a buffer of its own for its flops. The stall
 registers' leaves are not trimmed, because their paths end at clock-gate
 enables, whose gates are clocked about 290 ps before the flops. In run
-``signoff-9`` the flops arrived from 379.6 to 600.9 ps before the trim, the
-target was 558.1 ps, and the step added 3,185 delay cells and leaf buffers.
+``signoff-12`` the flops arrived from 399.9 to 562.3 ps before the trim, the
+target was 548.7 ps, and the step added 4,248 delay cells and leaf buffers.
+The leaf step had cut 1,938 leaf nets into groups with 784 new leaf buffers.
 
 The nine SRAM clock pins leave the net before the tree is built, since the
 builder would otherwise put them on a tree of their own, clocked far ahead of
@@ -452,9 +453,9 @@ from a net of the free-running part of the tree (reached from the port
 through buffers only, so that no SRAM sits behind a clock gate). The net is
 chosen so that the SRAM is clocked about 55 ps at FF ahead of the flops that
 launch into it, which covers the macro's 50 ps hold time without hold buffers
-on its inputs. The leads came out at 37.0 to 54.0 ps at FF.
+on its inputs. The leads came out at 41.2 to 57.1 ps at FF in run ``signoff-12``.
 
-Arrivals in the build of run ``signoff-9`` (clock stage and route stage from
+Arrivals in the build of run ``signoff-12`` (clock stage and route stage from
 the flow's own reports, the last column from the sign-off command and the
 project's measurement on the final layout):
 
@@ -467,34 +468,32 @@ project's measurement on the final layout):
      - routed, before the ECO stage
      - final layout
    * - ``clk`` flops at SS
-     - 528.9 to 597.0 ps
-     - 502.1 to 699.2 ps
-     - not reported
+     - 507.6 to 562.8 ps
+     - 506.9 to 590.8 ps
+     - spread 83.9 ps
    * - ``clk`` SRAM clock pins at SS
-     - 453.5 to 489.3 ps
-     - 443.9 to 488.4 ps
+     - 443.4 to 478.1 ps
+     - 432.5 to 482.5 ps
      - not reported
    * - ``clk``, every clock pin
      - not reported
      - not reported
-     - 416.4 to 705.6 ps at SS, 241.8 to 408.1 ps at FF
+     - 406.2 to 630.0 ps at SS, 233.7 to 373.3 ps at FF
    * - ``clk`` mean flop arrival, SS and FF
-     - 551.5 and 319.5 ps
-     - 542.8 and 318.5 ps
-     - 542.7 and 318.5 ps
+     - 543.8 and 315.5 ps
+     - 534.3 and 312.3 ps
+     - 534.2 and 312.3 ps
    * - ``clk`` port registers at SS
-     - within 13.2 ps of their own mean (555.1 ps)
-     - within 34.6 ps of their own mean (540.6 ps)
-     - within 40.5 ps of the mean flop arrival (limit 45.5)
+     - within 34.9 ps of their own mean (542.5 ps)
+     - within 26.4 ps of their own mean (535.6 ps)
+     - within 25.1 ps of the mean flop arrival (limit 45.5)
    * - ``ring_clk`` flops at SS
-     - 188.8 to 196.2 ps
-     - 177.8 to 190.4 ps
-     - mean 181.8 ps
+     - 189.1 to 196.3 ps
+     - 176.9 to 190.2 ps
+     - mean 181.1 ps
 
-The worst clock-pin slew on the final layout is 110.9 ps at TT, on 72 pins of
-the sequencer's descriptor-register leaves, against the 60 ps that sign-off
-allows. Their leaf buffers stand up to 34 um from the flops, on wires that the
-router took on M3. This is one of the open items of run ``signoff-9``.
+The worst clock-pin slew on the final layout is 28.0 ps at TT, against the
+60 ps that sign-off allows (a flop of lane 2's branch unit).
 
 Unit interfaces
 ---------------
@@ -608,7 +607,7 @@ floorplan of run ``signoff-9`` gives:
    * - die
      - 356.886 x 162.000 um, 57,815.5 um2, aspect 2.203
    * - utilization
-     - 52.0% at the start, 60.8% in the final layout
+     - 52.0% at the start, 61.3% in the final layout (run ``signoff-12``)
 
 The outline was locked with the limits at RTL freeze (at most 58,000 um2,
 aspect 2.15 to 2.25). The plan's 254 x 115 um had assumed 48,000 cells.
@@ -669,7 +668,7 @@ kit's default via arrays break the deck's cut spacing there. The static drop
 limit is 3% per rail, with 7 mW for each 256x128 macro and 4 mW for each
 256x64 macro.
 
-Run ``signoff-9`` analysed the static drop on the final layout at TT (0.7 V),
+Run ``signoff-12`` analysed the static drop on the final layout at TT (0.7 V),
 with the power of the workload run and ideal supplies on the M9 pins:
 
 .. list-table::
@@ -678,12 +677,12 @@ with the power of the workload run and ideal supplies on the M9 pins:
    * - figure
      - value
    * - power, workload run at TT
-     - 146.5 mW (SRAMs 73.0, clock tree 26.8, registers 31.3, combinational
-       logic 15.5)
+     - 150.8 mW (SRAMs 73.0, clock tree 31.0, registers 31.2, combinational
+       logic 15.6)
    * - worst drop on VDD
      - 5.95 mV, 0.85% (limit 3%)
    * - worst drop on VSS
-     - 5.28 mV, 0.75% (limit 3%)
+     - 5.29 mV, 0.76% (limit 3%)
    * - place of the worst drop
      - survivor bank ``g_lane[1].g_surv[0]``, near (260, 23) um
 
@@ -698,7 +697,7 @@ Size
 The plan first counted about 48,000 to 56,000 cells at one cell per adder
 bit, which is a lower bound. The frozen RTL synthesizes to a netlist of
 156,772 cells (148,455 as the size check counts them, buffers and ties
-aside, run ``signoff-9``), so the planned size is 150,000 cells at three
+aside, runs ``signoff-9`` to ``signoff-12``), so the planned size is 150,000 cells at three
 lanes and the ceiling is 300,000. The outline grew with it to 356.9 x 162.0
 um (57,815 um2) at 52% starting utilization. The counts by unit come from
 the synthesis report (``build/rdoq/reports/synth_units.txt``, written by

@@ -526,6 +526,26 @@ figures and is written by ``signoff run --record``.
      - 0
      - +8.4 SS, +5.7 TT, +1.3 FF, both modes
      - 0
-     - 0 router markers after iteration 4; DRC and LVS pass (sign-off, partial run)
+     - 0 router markers after the last pass; DRC and LVS pass (sign-off, partial run)
+     - 
+     - 
+   * - ``signoff-12``
+     - 39ad550, e2fa761 (``make signoff`` in a clean worktree; flow of bc03fd4)
+     - every stage, views, sign-off with ``--record``: SIGNOFF PASS, 28 passed, 6 not applicable; the project's checks pass; the layout repeats ``route-10`` byte for byte (final DEF and netlist)
+     - +1.1 (SS, sign-off)
+     - 0
+     - +8.4 SS, +5.7 TT, +1.3 FF, both modes
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - 172,000 placed (148,455 counted)
+     - 57,815 die, 61.3% final
+   * - ``release-2``
+     - 39ad550, e2fa761 on the build of ``signoff-12``
+     - ``signoff run --release``: SIGNOFF PASS, 29 passed; release 1.0
+     - +1.1 (SS, sign-off)
+     - 0
+     - +1.3 FF
+     - 0
+     - 0
      - 
      - 
