@@ -33,7 +33,7 @@ Source
        the project's own checks
 
 Run ``signoff-12`` rebuilt every stage in one piece, with nothing else
-running beside it, and its layout is that of run ``route-10`` (the same
+running beside its stages, and its layout is that of run ``route-10`` (the same
 final DEF and netlist, byte for byte).
 
 Views
