@@ -309,7 +309,7 @@ follows:
    clocks, with ``ring_shift`` and ``ring_commit`` low.
 3. Release both. The ring ignores ``ring_shift`` and ``ring_commit`` until
    the third ``ring_clk`` edge after ``ring_rst_n`` rises, so both stay low
-   until then.
+   through that edge.
 4. Load and commit the rate table (next section). After power-up this must
    be done before the first TU, or that TU's levels are undefined.
 5. Send TUs once ``in_ready`` is high, which is 2 to 4 ``clk`` edges after
@@ -348,6 +348,8 @@ in the ``clk`` domain. The main timing rules are these:
    * - first TU on the new table
      - every TU whose header crosses at the 5th ``clk`` edge after the
        commit edge or later
+   * - ``clk`` running
+     - from each commit edge until 8 ``ring_clk`` cycles after it
 
 A TU keeps the table that it took at its header to the end. The interface
 description (*Rapakivi-RDOQ interface*, section *Rate table and ring*) gives

@@ -13,7 +13,8 @@ Ports
 -----
 
 All data ports are synchronous to ``clk`` unless the table says otherwise.
-Buses are little-endian (bit 0 is the least significant).
+Buses are little-endian (bit 0 is the least significant). No output depends
+on an input within a cycle.
 
 .. list-table::
    :header-rows: 1
@@ -232,8 +233,8 @@ Throughput and latency
 
 Latency is counted in unstalled cycles (see Stall below). Number the cycles
 by the rising edge that ends them. If the last data beat of a TU crosses the
-west port at the end of cycle a and the TU's first output beat crosses the
-east port at the end of cycle b, the latency is b - a less the stalled cycles
+west port at the end of cycle a and the TU's first output beat is first
+offered (``out_valid`` high) in cycle b, the latency is b - a less the stalled cycles
 among a, a+1, ..., b-1. It is a constant L(N) for each TU size N = w*h, whatever traffic came
 before:
 
@@ -255,8 +256,8 @@ back, 32x32 TUs leave at most every 1,040 cycles. The block holds
 ``in_ready`` low before the last data beat of a TU until the pipeline can take
 that TU without a wait, so a TU never waits inside the block.
 Holding ``in_ready`` low before a header works the same way. Inside a TU,
-``in_ready`` can also fall for a cycle or two after the pipeline has stopped,
-because the west skid then fills.
+``in_ready`` can also be low in a cycle that follows a stalled cycle, because
+the west skid then fills.
 
 Stall
 -----
@@ -289,7 +290,9 @@ N/4 of them, so it may take the first data beats of the TU that the dropped
 header began. The data beats left over are then dropped one by one as beats
 where a header is due. The next header that arrives where a header is due
 starts a new TU, and from there on the stream is processed as usual. TUs that
-were complete before the error leave normally.
+were complete before the error leave normally, but a TU left open at the port
+stalls the pipeline whenever ``in_valid`` is low, so they may wait until it
+has its data beats or ``rst_n`` resets the ``clk`` domain.
 
 Rate table and ring
 -------------------
@@ -331,10 +334,11 @@ Timing rules for the ring:
      - every TU whose header crosses at or before the commit edge
    * - window
      - a header that crosses in between may use either table
+   * - ``clk`` running
+     - from each commit edge until 8 ``ring_clk`` cycles after it
 
-A commit taken while ``rst_n`` holds the ``clk`` domain in reset is held, and
-reaches the pending table within 5 ``clk`` cycles after the ``clk`` domain
-leaves reset. The pending and working tables keep their contents through
+A commit taken while ``rst_n`` is low is held, and every TU whose header
+crosses after the reset uses it. The pending and working tables keep their contents through
 either reset. After power-up, the table must be loaded and committed before
 the first TU, or that TU's levels are undefined.
 
@@ -350,21 +354,24 @@ Resets
      - effect
    * - ``rst_n``
      - 4 ``clk`` cycles
-     - Every TU in flight is dropped and the output stream ends at once
-       (``out_valid`` and ``out_last`` low). ``err_proto`` clears. The block waits for a
-       header. ``in_ready`` falls within 3 ``clk`` edges after ``rst_n`` falls
+     - Every TU in flight is dropped and the output stream ends within 3
+       ``clk`` edges after ``rst_n`` falls (``out_valid`` and ``out_last`` low
+       from then on). ``err_proto`` falls within 3 ``clk`` edges after
+       ``rst_n`` falls. The block waits for a header. ``in_ready`` falls within 3 ``clk`` edges after ``rst_n`` falls
        and rises 2 to 4 edges after ``rst_n`` rises. A held commit stays held.
        Rate tables are kept.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
      - The ring ignores ``ring_shift`` and ``ring_commit`` from the third
        ``ring_clk`` edge after ``ring_rst_n`` falls until the third edge after
-       it rises. Hold both low from the fall of ``ring_rst_n`` until then. A commit that
+       it rises, which may take or ignore them. Hold both low from the fall of
+       ``ring_rst_n`` through that edge. A commit that
        has not yet reached the pending table may be lost. The shadow register
        keeps its contents. The ``clk`` domain keeps running.
 
 Both resets may be asserted together and in any order. The ``clk`` must run
 while ``rst_n`` is low, and ``ring_clk`` while ``ring_rst_n`` is low.
+Otherwise either clock may stop.
 With ``test_mode`` high the synchronisers are bypassed and each reset acts
 directly.
 

@@ -70,7 +70,7 @@ reason = "commit acknowledge of the four-phase handshake, from clk back into rin
 [[crossing]]
 scheme = "qualified"
 from = ["u_rate_ring.shadow*", "u_rate_ring.ring_out"]
-reason = "the shadow table holds still while a commit is pending, and the pending table loads only on the synchronised request"
+reason = "the pending table copies the shadow at the third clk edge after the commit edge, or after rst_n rises for a held commit, while the host keeps ring_shift low for 4 ring_clk edges and clk runs"
 
 [[crossing]]
 scheme = "reset"
