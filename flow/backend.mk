@@ -84,9 +84,10 @@ $(BUILD)/final.done: $(BUILD)/final.inputs
 	$(call stage,finish,finish,FINISH_FROM=$(FINISH_FROM))
 
 # Hand-off views: abstract, netlist and parasitics first, then the SDC of
-# each mode and the Liberty of each corner, every one in a session of its own
+# each mode, the flat port timing of each corner and the early and late
+# Liberty of each corner, every one in a session of its own
 VIEWS = $(BUILD)/views
-VIEW_TCL = flow/views.tcl flow/rvt.tcl $(BACKEND_TCL) constraints/shift.sdc
+VIEW_TCL = flow/views.tcl flow/port_timing.tcl flow/timing_model.tcl flow/model_header.tcl flow/rvt.tcl $(BACKEND_TCL) constraints/shift.sdc
 
 $(VIEWS)/common.inputs: $(BUILD)/final.done FORCE
 	$(call digest,$(BUILD)/final.odb $(VIEW_TCL))
@@ -95,6 +96,19 @@ $(VIEWS)/common.done: $(VIEWS)/common.inputs
 
 $(VIEWS)/%.inputs: $(VIEWS)/common.done FORCE
 	$(call digest,$(BUILD)/final.odb $(VIEWS)/rdoq.spef $(VIEW_TCL))
+# The sign-off port driver into each pin's capacitance, in OpenSTA, since
+# the pins are loaded by a cell that has no layout
+$(VIEWS)/drivers_%.inputs: $(VIEWS)/ports_%.done FORCE
+	$(call digest,$(VIEWS)/rdoq_$*_ports.tsv flow/port_drivers.tcl flow/model_header.tcl flow/kit.tcl flow/config.mk constraints/func.sdc)
+$(VIEWS)/drivers_%.done: $(VIEWS)/drivers_%.inputs
+	@if cmp -s $< $@; then touch $@; else \
+	  mkdir -p $(BUILD)/logs && \
+	  echo "CORNER=$* sta -no_init -no_splash -exit flow/port_drivers.tcl > $(BUILD)/logs/views_drivers_$*.log" && \
+	  CORNER=$* sta -no_init -no_splash -exit flow/port_drivers.tcl > $(BUILD)/logs/views_drivers_$*.log 2>&1 && \
+	  cp $< $@; fi
+
+$(VIEWS)/ss.inputs $(VIEWS)/ff.inputs: $(VIEWS)/%.inputs: $(VIEWS)/ports_%.done $(VIEWS)/drivers_%.done FORCE
+	$(call digest,$(BUILD)/final.odb $(VIEWS)/rdoq.spef $(VIEWS)/rdoq_$*_ports.tsv $(VIEWS)/rdoq_$*_drivers.tsv $(VIEW_TCL))
 $(VIEWS)/%.done: $(VIEWS)/%.inputs
 	$(call stage,views,views_$*,VIEW=$*)
 
@@ -109,13 +123,14 @@ define readback
 	@if cmp -s $< $@; then touch $@; else \
 	  mkdir -p $(BUILD)/logs; echo "$(2)"; \
 	  $(2) > $(BUILD)/logs/readback_$(1).log 2>&1; status=$$?; \
-	  grep -E '^(PASS|FAIL|error)' $(BUILD)/logs/readback_$(1).log; \
+	  grep -E '^(PASS|FAIL|MISS|error)' $(BUILD)/logs/readback_$(1).log; \
 	  if [ $$status -eq 0 ]; then cp $< $@; else \
 	    echo "FAIL views $(1): exit status $$status, see $(BUILD)/logs/readback_$(1).log"; exit 1; fi; fi
 endef
 
+MODEL_LIBS = $(foreach corner,ss ff,$(foreach kind,late early,$(VIEWS)/rdoq_$(corner)_$(kind).lib))
 $(VIEWS)/readback_abstract.inputs: $(VIEWS)/common.done $(VIEWS)/ss.done $(VIEWS)/ff.done FORCE
-	$(call digest,$(VIEWS)/rdoq.lef $(VIEWS)/rdoq_ss.lib $(VIEWS)/rdoq_ff.lib scripts/views_abstract.tcl flow/kit.tcl flow/config.mk)
+	$(call digest,$(VIEWS)/rdoq.lef $(MODEL_LIBS) scripts/views_abstract.tcl flow/kit.tcl flow/config.mk)
 $(VIEWS)/readback_abstract.done: $(VIEWS)/readback_abstract.inputs
 	$(call readback,abstract,$(READBACK_OPENROAD) scripts/views_abstract.tcl)
 
@@ -130,8 +145,17 @@ $(VIEWS)/readback_parasitics.inputs: $(VIEWS)/common.done FORCE
 $(VIEWS)/readback_parasitics.done: $(VIEWS)/readback_parasitics.inputs
 	$(call readback,parasitics,$(READBACK_STA) scripts/views_parasitics.tcl)
 
-READBACKS = abstract gds parasitics
-$(VIEWS)/views.done: $(foreach view,common func shift ss ff,$(VIEWS)/$(view).done) \
+# Every port timed through the models against the flat timing of the final
+# layout under the functional constraints. A port where a model shows more
+# slack than the layout fails the step.
+$(VIEWS)/readback_models_%.inputs: $(VIEWS)/%.done $(VIEWS)/ports_%.done $(VIEWS)/readback_abstract.done FORCE
+	$(call digest,$(VIEWS)/rdoq_$*_late.lib $(VIEWS)/rdoq_$*_early.lib $(VIEWS)/rdoq_$*_ports.tsv $(VIEWS)/readback_top.v \
+	  scripts/views_models.tcl constraints/func.sdc flow/kit.tcl flow/config.mk)
+$(VIEWS)/readback_models_%.done: $(VIEWS)/readback_models_%.inputs
+	$(call readback,models_$*,CORNER=$* $(READBACK_STA) scripts/views_models.tcl)
+
+READBACKS = abstract gds parasitics models_ss models_ff
+$(VIEWS)/views.done: $(foreach view,common func shift ports_ss ports_ff ss ff,$(VIEWS)/$(view).done) \
                      $(foreach check,$(READBACKS),$(VIEWS)/readback_$(check).done)
 	touch $@
 
@@ -147,5 +171,6 @@ signoff:
 	$(MAKE) checks || status=1; \
 	exit $$status
 
-.PRECIOUS: $(BUILD)/views/%.inputs $(BUILD)/views/%.done
+.PRECIOUS: $(BUILD)/views/%.inputs $(BUILD)/views/%.done $(BUILD)/views/drivers_%.inputs $(BUILD)/views/drivers_%.done \
+  $(BUILD)/views/readback_models_%.inputs $(BUILD)/views/readback_models_%.done
 FORCE:

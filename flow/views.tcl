@@ -1,4 +1,4 @@
-# Hand-off views of the final layout, one kind per session (VIEW = common, func, shift, ss or ff)
+# Hand-off views of the final layout, one kind per session (VIEW = common, func, shift, ports_ss, ports_ff, ss or ff)
 source flow/kit.tcl
 source flow/rvt.tcl
 
@@ -36,30 +36,17 @@ if {$view in {func shift}} {
   exit
 }
 
-# Liberty at one corner. Only that corner is loaded, because with several
-# the fast view gets the slow clock-to-output. The model is written from the
-# functional SDC without its set_driving_cell, which write_timing_model
-# would otherwise count into every arc.
+# Flat timing of every port at one corner, which the models are
+# tabulated around and checked against
+if {[regexp {^ports_(ss|ff)$} $view -> corner]} {
+  source flow/port_timing.tcl
+  exit
+}
+
+# Early and late Liberty at one corner. Only that corner is loaded, because
+# with several the fast corner's arcs get the slow delays.
 if {$view ni {ss ff}} {
-  error "VIEW must be common, func, shift, ss or ff, not $view"
+  error "VIEW must be common, func, shift, ports_ss, ports_ff, ss or ff, not $view"
 }
-set ::env(CORNERS) $view
-read_kit_libs
-read_rvt_libs
-read_db $build/final.odb
-read_spef $views/$top.spef
-
-set channel [open constraints/func.sdc]
-set text [read $channel]
-close $channel
-set lines [lsearch -all -inline -not -regexp [split $text "\n"] {^\s*set_driving_cell\s}]
-if {[llength $lines] != [llength [split $text "\n"]] - 1} {
-  error "constraints/func.sdc: expected exactly one set_driving_cell line"
-}
-set channel [open $views/func_undriven.sdc w]
-puts $channel [join $lines "\n"]
-close $channel
-read_constraints $views/func_undriven.sdc
-set_propagated_clock [all_clocks]
-
-write_timing_model -library_name ${top}_$view -cell_name $top $views/${top}_$view.lib
+set corner $view
+source flow/timing_model.tcl

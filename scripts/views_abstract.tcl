@@ -1,4 +1,4 @@
-# Read-back of the abstract LEF and the Liberty models in a top with two copies of the block
+# Read-back of the abstract LEF and the early and late Liberty models in a top with two copies of the block
 source flow/kit.tcl
 
 set views $build/views
@@ -23,37 +23,42 @@ foreach mterm [$master getMTerms] {
   dict set lef_pins [$mterm getName] [list [$mterm getIoType] [$mterm getSigType]]
 }
 
-# Kit, SRAM and block Liberty at each corner
+# Kit, SRAM and block Liberty at each corner, the late model for setup and
+# the early one for hold
 set ::env(CORNERS) $corners
 read_kit_libs
+set models {}
 foreach corner $corners {
-  read_liberty -corner $corner $views/${top}_$corner.lib
+  foreach {kind side} {late -max early -min} {
+    read_liberty -corner $corner $side $views/${top}_${corner}_$kind.lib
+    lappend models ${top}_${corner}_$kind
+  }
 }
 
-# Pins of each corner's model against the abstract, both ways. Power pins
-# are matched by name only, since write_timing_model gives them no pg_pin.
-foreach corner $corners {
-  set cell [get_lib_cells -quiet ${top}_$corner/$top]
+# Pins of each model against the abstract, both ways. Power pins are
+# matched by name only, since the models give them no pg_pin.
+foreach model $models {
+  set cell [get_lib_cells -quiet $model/$top]
   if {$cell eq ""} {
-    fail "$views/${top}_$corner.lib has no cell $top"
+    fail "$views/$model.lib has no cell $top"
     continue
   }
   set lib_pins {}
-  foreach pin [get_lib_pins ${top}_$corner/$top/*] {
+  foreach pin [get_lib_pins $model/$top/*] {
     if {[$pin has_members]} continue
     dict set lib_pins [get_name $pin] [get_property $pin direction]
   }
   dict for {name type} $lef_pins {
     lassign $type direction use
     if {![dict exists $lib_pins $name]} {
-      fail "LEF pin $name has no pin in the $corner Liberty"
+      fail "LEF pin $name has no pin in $model"
     } elseif {$use eq "SIGNAL" && [string tolower $direction] ne [dict get $lib_pins $name]} {
-      fail "pin $name is [string tolower $direction] in the LEF but [dict get $lib_pins $name] in the $corner Liberty"
+      fail "pin $name is [string tolower $direction] in the LEF but [dict get $lib_pins $name] in $model"
     }
   }
   dict for {name direction} $lib_pins {
     if {![dict exists $lef_pins $name]} {
-      fail "$corner Liberty pin $name has no LEF pin"
+      fail "$model pin $name has no LEF pin"
     }
   }
 }
@@ -173,4 +178,4 @@ if {$failures} {
   puts "FAIL views abstract: $failures problems with $views/$top.lef and the Liberty models"
   exit 1
 }
-puts "PASS views abstract: $expected pins agree between the LEF and the [join $corners { and }] Liberty, two copies link"
+puts "PASS views abstract: $expected pins agree between the LEF and the models [join $models {, }], two copies link"
