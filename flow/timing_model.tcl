@@ -311,13 +311,14 @@ dict for {name sides} $insertion {
 close $channel
 
 # Liberty text
-# Values are written to 0.001 ps, rounded away from optimism by at least
-# 0.0001 ps, which covers the six decimals of the port timing files.
+# Values are written to 0.001 ps and moved away from optimism by at least
+# 0.001 ps, which covers the six decimals of the port timing files and the
+# single-precision arithmetic of a timer that reads them.
 proc number {value direction} {
   if {$direction eq "up"} {
-    set rounded [expr {ceil(($value + 1e-4) * 1000.0)}]
+    set rounded [expr {ceil(($value + 1e-3) * 1000.0)}]
   } else {
-    set rounded [expr {floor(($value - 1e-4) * 1000.0)}]
+    set rounded [expr {floor(($value - 1e-3) * 1000.0)}]
   }
   return [format %.3f [expr {$rounded / 1000.0}]]
 }
