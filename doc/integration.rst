@@ -87,8 +87,9 @@ and the nine SRAMs take their clock from the ungated part of that tree.
 ``ring_clk`` drives a small tree to the 645 flops of the ring. The specification describes both trees as built
 (*Rapakivi-RDOQ specification*, section *Clocks, resets and test*).
 
-The Liberty models carry the insertion from each clock pin as
-``min_clock_tree_path`` and ``max_clock_tree_path``, in ps:
+The timing models carry the insertion from each clock pin to its registers
+as ``min_clock_tree_path`` and ``max_clock_tree_path``. At the sign-off
+clock slew they are, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -99,23 +100,25 @@ The Liberty models carry the insertion from each clock pin as
      - max, rise / fall
    * - ``clk``
      - SS (0.63 V, 100 C)
-     - 412.1 / 447.4
-     - 583.5 / 630.4
+     - 397.0 / 431.5
+     - 618.7 / 669.0
    * - ``clk``
      - FF (0.77 V, 0 C)
-     - 243.7 / 249.6
-     - 354.4 / 371.4
+     - 233.5 / 239.9
+     - 374.4 / 393.0
    * - ``ring_clk``
      - SS
-     - 157.7 / 173.7
-     - 176.7 / 210.9
+     - 156.9 / 171.8
+     - 193.4 / 228.9
    * - ``ring_clk``
      - FF
-     - 93.4 / 95.2
-     - 106.9 / 110.9
+     - 91.5 / 93.5
+     - 115.3 / 119.8
 
-The project's own measurement over every clock pin of the final layout
-gives 406.2 to 630.0 ps at SS and 233.7 to 373.3 ps at FF for ``clk``, close to the Liberty figures.
+They count from the pin's edge and include the block's derates. The
+project's own measurement over every clock pin of the final layout gives
+406.2 to 630.0 ps at SS and 233.7 to 373.3 ps at FF for ``clk`` (run
+``signoff-12``).
 
 The block's port budgets count from the mean arrival of its clock at its
 flops, not from the clock pin. The logic outside is assumed to be clocked at
@@ -205,93 +208,139 @@ and 8 ps of hold uncertainty and 5% derate on cells and wires.
 In the scan shift mode every port has 4 ns in and out against its own clock,
 with both clocks at 10 ns.
 
-The Liberty models give the same ports as arcs from the clock pin, so they
-include the clock insertion. Setup and hold are in ps, and clock-to-output
-is read at 10 fF:
+Timing models
+-------------
+
+Each corner has two Liberty models of the functional mode, written from the
+final layout (run ``views-2``):
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 18 16 18 18
+   :widths: 45 55
+
+   * - files
+     - arcs, for
+   * - ``views/rdoq_ss_late.lib``, ``views/rdoq_ff_late.lib``
+     - from the latest paths, for setup
+   * - ``views/rdoq_ss_early.lib``, ``views/rdoq_ff_early.lib``
+     - from the earliest paths, for hold
+
+A chip-level run loads the late model for setup and the early one for hold
+at each corner. In OpenSTA this is::
+
+    read_liberty -corner ss -max views/rdoq_ss_late.lib
+    read_liberty -corner ss -min views/rdoq_ss_early.lib
+
+and the same at FF. Other timers pair them as a maximum and a minimum
+library. The two files of a corner differ only in their clock-to-output
+arcs, and both carry the same setup and hold arcs. A late model must never
+be used for hold on its own: ``out_tu_dist[41]``, for example, changes
+616.7 ps after the clock pin's edge at SS at the earliest and
+930.7 ps at the latest.
+
+The arcs already hold the block's own derates (5% on cells and wires, 10%
+on the SRAM models) and no clock uncertainty. The chip should therefore set
+the instances' cell derate to 1.0 and apply its own uncertainty::
+
+    set_timing_derate -early 1.0 -late 1.0 -cell_delay [get_lib_cells rdoq_*/rdoq]
+
+Derating the arcs again only adds pessimism.
+
+Every arc starts at the block's pin. An input pin carries the whole
+capacitance of the net behind it, and an output carries none, since its
+tables are indexed by the load outside the block. The tables run over the
+clock pin's slew (5 to 60 ps) against the data pin's slew (5 to 160 ps) or
+the load (1.44 to 92.16 fF). Each axis also holds the sign-off point, which
+is the slew that a BUFx4_ASAP7_75t_R gives the pin and a load of 10 fF. The
+values were timed on the final netlist and SPEF with a ramp at the pin. A
+timer drives a model pin as one lumped load, while the layout's port drives
+the RC net behind it, so each table was then moved toward pessimism until it
+gives the flat timing at the sign-off point, by 2.3 ps at most, and
+never the other way.
+
+``make views`` times every port through both models at that point, with
+27 and 8 ps of uncertainty, and compares each slack with the flat timing of
+the final layout under ``constraints/func.sdc`` (``scripts/views_models.tcl``).
+In run ``views-2`` no port has more slack in a model than in the layout, at
+SS or at FF. The models read up to 1.3 ps less. Away from the sign-off
+point the tables were timed the same way but not compared.
+
+At the sign-off point the arcs are, in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 24 24
 
    * - ports
      - arc
-     - worst, SS
-     - worst, FF
-     - range, SS
+     - SS
+     - FF
    * - ``in_valid``, ``in_hdr``, ``in_data``
-     - setup / hold
-     - -135.5 / 427.8
-     - -80.6 / 254.9
-     -
+     - setup / hold, worst
+     - -111.2 / 461.7
+     - -64.7 / 276.8
    * - ``out_ready``
-     - setup / hold
-     - -194.8 / 395.1
-     - -115.7 / 230.6
-     -
+     - setup / hold, worst
+     - -172.6 / 431.5
+     - -102.3 / 250.9
    * - ``in_ready``
-     - clock to output
-     -
-     -
-     - 774.5 to 793.2 (FF 450.6 to 451.1)
+     - clock to output, earliest to latest
+     - 699.8 to 813.5
+     - 407.6 to 464.2
    * - ``out_valid``, ``out_last``, ``out_data``, ``out_tu_*``
-     - clock to output
-     -
-     -
-     - 664.3 to 902.6 (FF 379.4 to 543.9)
+     - clock to output, earliest to latest
+     - 589.3 to 930.9
+     - 339.0 to 561.1
    * - ``err_proto``
-     - clock to output
-     -
-     -
-     - 800.1 to 809.5 (FF 468.9 to 470.4)
+     - clock to output, earliest to latest
+     - 727.1 to 832.6
+     - 427.0 to 485.1
    * - ``ring_in``, ``ring_shift``, ``ring_commit``
-     - setup / hold
-     - 77.8 / 82.9
-     - 36.5 / 57.7
-     -
+     - setup / hold, worst
+     - 82.8 / 100.2
+     - 39.9 / 67.3
    * - ``ring_out``
-     - clock to output
-     -
-     -
-     - 328.3 to 340.6 (FF 186.2 to 187.0)
+     - clock to output, earliest to latest
+     - 281.7 to 337.7
+     - 160.6 to 186.6
    * - ``scan_in[15:0]``
-     - setup / hold
-     - -285.5 / 430.8
-     - -186.1 / 257.2
-     -
+     - setup / hold, worst
+     - -249.1 / 463.4
+     - -167.5 / 276.1
    * - ``scan_out[15:0]``
-     - clock to output
-     -
-     -
-     - 669.8 to 783.4 (FF 386.3 to 441.8)
+     - clock to output, earliest to latest
+     - 607.9 to 800.5
+     - 351.4 to 459.4
    * - ``scan_in[16]``
-     - setup / hold
-     - -32.3 / 71.1
-     - -26.8 / 50.4
-     -
+     - setup / hold, worst
+     - -20.7 / 89.2
+     - -19.6 / 60.2
    * - ``scan_out[16]``
-     - clock to output
-     -
-     -
-     - 311.1 to 318.1 (FF 175.5 to 177.6)
-   * - ``rst_n`` / ``ring_rst_n``
-     - setup only
-     - -297.9 / 20.6
-     - -197.1 / -7.9
-     -
+     - clock to output, earliest to latest
+     - 271.1 to 314.0
+     - 153.2 to 176.7
 
 A negative setup means that data may reach the pin after the pin's clock
 edge. With the pin clocked early by the mean insertion, these arcs leave the
 logic outside at least the budgets of the first table. For example, the
-latest east output (``out_tu_rate``, 902.6 ps after the pin's edge at SS)
-comes 368.4 ps after the mean flop edge, which leaves
-540.6 ps of the cycle against a budget of 450 ps. The latest
-west input may reach the pin 510.3 ps after the mean edge
-(909 + 135.5 - 534.2), against a budget of 400 ps.
+latest east output (``out_tu_rate[3]``, 930.9 ps after the pin's edge at SS)
+comes 396.7 ps after the mean flop edge, which leaves 512.3 ps of
+the cycle against a budget of 450 ps. The earliest east output changes
+26.7 ps after the mean flop edge at FF, which is the hold
+margin that a receiver clocked at that edge has before its own hold time.
 
-Input capacitance is 0.7 to 5.9 fF on the data and control pins, but 29.0 fF
-on ``scan_en`` and 22.8 fF on ``test_mode`` at SS (33.3 and 23.3 fF at FF).
-The output tables of the models span 1.44 to 92.16 fF. The models
-carry no maximum slew or capacitance on the pins and no power.
+``rst_n`` and ``ring_rst_n`` are not bounded by the models. Both are
+asynchronous, and the block bounds each by ``set_max_delay
+-ignore_clock_latency`` of 909 ps up to the first flop of its synchroniser
+(695.7 and 699.8 ps of slack at SS in the flat timing), which no Liberty arc can
+carry. The models give these two pins no arcs and must not be used for
+setup or hold on them. ``scan_en`` and ``test_mode`` have no arcs either,
+since the functional mode holds them at 0.
+
+Input capacitance at SS is 0.7 to 5.8 fF on the data and control
+pins, but 29.0 fF on ``scan_en`` and 22.8 fF on ``test_mode``
+(33.3 and 23.3 fF at FF). The models carry no maximum slew or capacitance on the pins
+and no power.
 
 Reset
 -----
@@ -319,8 +368,7 @@ A reset of one domain alone leaves the other running. ``rst_n`` drops every
 TU in flight and keeps the rate tables, and a commit that arrives during it
 is held until the ``clk`` domain leaves reset. The interface description
 (*Rapakivi-RDOQ interface*, section *Resets*) gives the exact edges. The
-Liberty models give the two reset pins setup arcs and no hold arcs. In the
-block's constraints each pin is bounded to one ``clk`` period up to its
+timing models give the two reset pins no arcs. In the block's constraints each pin is bounded to one ``clk`` period up to its
 first synchroniser flop, with no hold check, and the chip can constrain
 them as asynchronous inputs in the same way.
 
@@ -359,11 +407,12 @@ The two instances can have a ring each, or share one chained from the first
 instance's ``ring_out`` to the second's ``ring_in``. On a shared ring both
 take the same ``ring_clk`` and ``ring_shift``, the second instance's table
 goes in first, and a load takes 1,280 edges (12.8 us). ``ring_commit`` can
-be shared, so that both tables change together, or driven apart. The
-Liberty models leave ample room for the direct link: ``ring_out`` changes
-186.2 ps after the ``ring_clk`` pin at FF, and ``ring_in`` needs 57.7 ps of
-hold there, so with both pins clocked together the link has about 128 ps of
-hold margin before its wire and the skew between the pins. The testbench
+be shared, so that both tables change together, or driven apart. The early
+models leave room for the direct link: at FF ``ring_out`` changes
+160.6 ps after the ``ring_clk`` pin at the earliest with 1.44 fF on
+it, and ``ring_in`` needs 67.3 ps of hold there, so with both pins
+clocked together and 8 ps of hold uncertainty the link has about
+85 ps of hold margin before its wire and the skew between the pins. The testbench
 drives one block, so a chain of two has not been simulated.
 
 Scan and test mode
@@ -487,7 +536,9 @@ Not measured
 - A halo or routing channel around the block at chip level.
 - The connection of the chip's grid to the M9 pins, and the drop through it.
 - Power and drop at SS and FF, peak current and dynamic drop.
-- A Liberty model at TT, and any model of the shift mode. The Liberty
+- A timing model at TT, and any model of the shift mode. The timing
   models are written from the functional constraints only.
+- The timing models away from the sign-off driver and load. Their other
+  table points were timed on the layout but not compared.
 - Timing of the capture cycle in test.
 - Two instances on one ring, in simulation or in timing.

@@ -63,10 +63,11 @@ OpenSTA. Paths are under ``build/rdoq/``.
    * - timing model, SS
      - ``views/rdoq_ss.lib``
      - 0.63 V, 100 C, written from the functional constraints with only
-       this corner loaded
+       this corner loaded; shows more slack than the layout, see below
    * - timing model, FF
      - ``views/rdoq_ff.lib``
-     - 0.77 V, 0 C, written the same way in a session of its own
+     - 0.77 V, 0 C, written the same way in a session of its own; shows
+       more slack than the layout, see below
    * - netlist
      - ``views/rdoq.v``
      - the final netlist, without fillers and tap cells
@@ -84,6 +85,13 @@ OpenSTA. Paths are under ``build/rdoq/``.
    * - scan chains
      - ``scan_chains.json``
      - the order of every chain, written by the finish stage
+
+The two timing models must not be used for hold. Each output has one
+clock-to-output arc, from its latest path, and the models were written
+without the block's derates, so a chip-level check through them shows more
+slack than the layout: up to 286.1 ps on output hold at SS and 39.6 ps
+on input setup (run ``views-2``). Release 1.1 (*Rapakivi-RDOQ release 1.1*)
+replaces them with an early and a late model per corner on the same layout.
 
 How to place, clock, reset, load and supply the block is in the integration
 notes (*Rapakivi-RDOQ integration*).
@@ -185,7 +193,7 @@ Not covered
   view only and no layout. The chip must supply real SRAMs and their
   layouts.
 - Timing models exist at SS and FF only, for the functional mode only, and
-  carry no power.
+  carry no power. They show more slack than the layout (above).
 - Power and static drop were analysed at TT only. Peak current and dynamic
   drop were not measured.
 - The capture cycle of scan test is not timed, and no test patterns exist.

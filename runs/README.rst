@@ -549,3 +549,13 @@ figures and is written by ``signoff run --record``.
      - 0
      - 
      - 
+   * - ``views-2``
+     - 39ad550, 2f38bf9 (flow of e2fa761, ``make views`` in a clean worktree), then the views stages of 3b0ec81 and 0b771e7 on its build
+     - release 1.0's database rebuilt (the first router start killed out of memory, the second with a swap file); release 1.0's timing models fail the new port check (up to +286.1 ps on output hold at SS); the early and late models pass it at SS and FF
+     - +1.1 (SS, flow)
+     - 0
+     - +8.4 SS, +2.7 FF (flow)
+     - 0
+     - 0 router markers
+     - 
+     - 

@@ -21,9 +21,12 @@ command on that build: `SIGNOFF PASS`, 28 checks passed and six not
 applicable, and the project's own checks passed in the same target
 (`runs/signoff-12.rst`). The release run on the same build (`release-2`,
 `--release`) also gave `SIGNOFF PASS` (`runs/release-2.rst`). Release 1.0
-is that database and its views (`doc/release-1.0.rst`). Figures come from
-`signoff-12` unless a row says otherwise. Figures marked as estimates rest on
-the typical-only SRAM model.
+is that database and its views (`doc/release-1.0.rst`). Release 1.1
+(`doc/release-1.1.rst`) keeps that layout and replaces its timing models,
+whose arcs showed more slack than the layout; its whole `make signoff` and
+release run have not been run yet. Figures come from `signoff-12` unless a
+row says otherwise. Figures marked as estimates rest on the typical-only
+SRAM model.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
@@ -53,6 +56,7 @@ the typical-only SRAM model.
 | power | reported | 150.8 mW at TT on the workload run (SRAMs 73.0 mW, clock 31.0 mW, leakage 1.4 mW), an estimate | `signoff-12` |
 | scan shift through every chain | every chain shifts | 17 chains, 1,699 shift cycles, every chain arrives at its `scan_out` | `signoff-12` (make checks) |
 | four-state run after reset | no unknown control output | none unknown | `signoff-12` (make checks) |
+| hand-off timing models | no port with more slack than the layout, SS and FF | none of 1,126 port checks at either corner (models up to 1.3 ps more pessimistic); `rst_n` and `ring_rst_n` have no arc, a miss | `views-2` (0b771e7, make views) |
 
 ## Status
 
@@ -74,9 +78,25 @@ with no marker left, a metal-free ECO stage (flavour swaps of data-path
 cells, launching registers and clock-leaf cells), and sign-off: one clean
 `make signoff` (`signoff-12`, e2fa761) gives `SIGNOFF PASS` with every
 check passed or not applicable, the project's checks pass, and the release
-run on its build passes (`release-2`). `signoff/pending` is empty.
+run on its build passes (`release-2`). `signoff/pending` is empty. The
+views stage writes an early and a late timing model per corner and times
+every port through them against the flat timing of the final layout
+(`views-2`).
 
 Open, and known weaknesses:
+
+- Release 1.1 is not released: its whole `make signoff` from a clean
+  checkout and `signoff run --release` on that build have not been run.
+  Its models were written and checked on a clean rebuild of release 1.0's
+  database (`views-2`).
+- The timing models give `rst_n` and `ring_rst_n` no arc. Both are
+  asynchronous and bounded in the block by `set_max_delay
+  -ignore_clock_latency` to their synchronisers (695.7 and 699.8 ps of slack at
+  SS), which a Liberty arc cannot carry, so the models must not be used for
+  setup or hold on them.
+- The timing models are compared with the layout only at the sign-off
+  driver and load; their other table points are timed but not compared.
+  There is no model at TT or of the shift mode.
 
 - Thin margins: setup +1.1 ps at SS on a register-to-register path of lane
   2's branch unit, and hold +1.3 ps at FF on the input `in_hdr`. A change
