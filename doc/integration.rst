@@ -262,7 +262,9 @@ never the other way.
 27 and 8 ps of uncertainty, and compares each slack with the flat timing of
 the final layout under ``constraints/func.sdc`` (``scripts/views_models.tcl``).
 In run ``views-2`` no port has more slack in a model than in the layout, at
-SS or at FF. The models read up to 1.3 ps less. Away from the sign-off
+SS or at FF. The models read up to 1.3 ps less. The flat port timing that
+the check uses is the sign-off command's own, within 0.0005 ps on every
+output in that run. Away from the sign-off
 point the tables were timed the same way but not compared.
 
 At the sign-off point the arcs are, in ps:

@@ -179,6 +179,27 @@ read 408.3.
 arc, since the block bounds them by ``set_max_delay -ignore_clock_latency``
 alone.
 
+Against the sign-off command's timing
+-------------------------------------
+
+The check's flat timing uses the views' SPEF. To see that this is the
+block's sign-off timing, ``signoff run signoff/rdoq.toml --only slack -j 4``
+ran on the same build in a folder of its own, with its own extraction, and
+its ``timing/func/SS`` and ``FF`` facts (``sta.tsv``) were set beside the
+flat port files:
+
+- outputs (412 ports, setup and hold): the flat slack equals the sign-off
+  command's within 0.0005 ps at both corners;
+- inputs (151 ports): the flat slack is never above the sign-off figure by
+  more than 0.0007 ps. It is often below, by up to 178 ps, because the
+  sign-off facts keep only the worst path of each endpoint, so an input
+  whose worst endpoint is led by another input keeps the figure of a
+  shorter path there.
+
+So no port shows more slack in the models than in the sign-off timing
+either. This comparison was made once for this record and is not one of
+the project's checks.
+
 The check on bad inputs
 -----------------------
 
