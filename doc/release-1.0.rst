@@ -87,9 +87,9 @@ OpenSTA. Paths are under ``build/rdoq/``.
      - the order of every chain, written by the finish stage
 
 The two timing models must not be used for hold. Each output has one
-clock-to-output arc, from its latest path, and the models were written
-without the block's derates, so a chip-level check through them shows more
-slack than the layout: up to 286.1 ps on output hold at SS and 39.6 ps
+clock-to-output arc, from its latest path, and OpenSTA's source for the
+command that wrote them sets the derates aside, so a chip-level check
+through them shows more slack than the layout: up to 286.1 ps on output hold at SS and 39.6 ps
 on input setup (run ``views-2``). Release 1.1 (*Rapakivi-RDOQ release 1.1*)
 replaces them with an early and a late model per corner on the same layout.
 

@@ -17,8 +17,9 @@ Timing models
 -------------
 
 Release 1.0's models (``rdoq_ss.lib``, ``rdoq_ff.lib``) gave each output one
-clock-to-output arc from its latest path and were written without the
-block's derates. A chip-level hold check read that late arc. On release
+clock-to-output arc from its latest path, and OpenSTA's source for the
+command that wrote them sets the derates aside. A chip-level hold check read
+that late arc. On release
 1.0's database the project's port check finds up to 286.1 ps more slack in
 them than in the layout on output hold at SS (``out_tu_dist[41]``), and up to
 39.6 ps on input setup, 43.2 ps on input hold and 27.5 ps on output setup

@@ -107,7 +107,10 @@ Open, and known weaknesses:
   no layout), so SRAM timing at SS and FF, power, IR drop, the outline and
   the SRAM clock taps are estimates.
 - The route stage needs about 48 GB (RAM and swap) and nothing else may run
-  beside it; `signoff-11` stopped at its memory guard for that reason.
+  beside it; `signoff-11` stopped at its memory guard for that reason. On a
+  machine of 47 GiB without swap the kernel killed the router in `views-2`
+  (49.0 GB resident); with a 24 GB swap file it finished, using up to 13 GB
+  of it.
 - The routed ECO round (`make eco-route`, not in the default path) stopped
   on DRT-1231 in `route-9` and was not tried again; the default flow does
   not need it.
