@@ -184,9 +184,10 @@ Against the sign-off command's timing
 
 The check's flat timing uses the views' SPEF. To see that this is the
 block's sign-off timing, ``signoff run signoff/rdoq.toml --only slack -j 4``
-ran on the same build in a folder of its own, with its own extraction, and
-its ``timing/func/SS`` and ``FF`` facts (``sta.tsv``) were set beside the
-flat port files:
+ran on the same build in a folder of its own, with its own extraction. The
+``slack`` check passed with ``setup_slack_ns=0.001107 hold_slack_ns=0.001328``,
+the figures of ``signoff-12``. Its ``timing/func/SS`` and ``FF`` facts
+(``sta.tsv``) were then set beside the flat port files:
 
 - outputs (412 ports, setup and hold): the flat slack equals the sign-off
   command's within 0.0005 ps at both corners;
