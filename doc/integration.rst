@@ -212,7 +212,7 @@ Timing models
 -------------
 
 Each corner has two Liberty models of the functional mode, written from the
-final layout (run ``views-2``):
+final layout (runs ``views-2`` and ``signoff-13``, the same files):
 
 .. list-table::
    :header-rows: 1
@@ -261,8 +261,8 @@ never the other way.
 ``make views`` times every port through both models at that point, with
 27 and 8 ps of uncertainty, and compares each slack with the flat timing of
 the final layout under ``constraints/func.sdc`` (``scripts/views_models.tcl``).
-In run ``views-2`` no port has more slack in a model than in the layout, at
-SS or at FF. The models read up to 1.3 ps less. The flat port timing that
+In runs ``views-2`` and ``signoff-13`` no port has more slack in a model than
+in the layout, at SS or at FF. The models read up to 1.3 ps less. The flat port timing that
 the check uses is the sign-off command's own, within 0.0005 ps on every
 output in that run. Away from the sign-off
 point the tables were timed the same way but not compared.

@@ -7,11 +7,15 @@ were missing, ambiguous or false. The RTL, the constraints and every flow
 stage up to the finished layout are those of release 1.0 (e2fa761), so the
 layout, GDS, LEF, netlist and SPEF are release 1.0's.
 
-**Release 1.1 is not released yet.** Its whole ``make signoff`` from a
-clean checkout of the release commit and ``signoff run --release`` on that
-build have not been run. The models below were written and checked on a
-rebuild of release 1.0's database from a clean checkout (run ``views-2``),
-whose flow stages are those that the release run will repeat.
+Release 1.1 was built from a clean checkout of d97dd0e with ``make
+signoff`` (run ``signoff-13``), which gave ``SIGNOFF PASS`` with the project's
+own checks passing in the same target, and ``signoff run --release`` on that
+build (run ``release-3``) gave ``SIGNOFF PASS`` as well. Its final DEF and
+netlist are byte for byte those of release 1.0's rebuild (run ``views-2``),
+its GDS equal record for record apart from the header dates, and its four
+timing models, arc tables and port timing byte for byte those that
+``views-2`` checked. The sign-off figures are release 1.0's
+(*Rapakivi-RDOQ release 1.0*, section *Results*).
 
 Timing models
 -------------
@@ -45,7 +49,8 @@ give the arcs, the loading commands and how the tables were made.
 
 ``make views`` times every port through both models at the sign-off driver
 and load and compares each slack with the flat timing of the final layout
-(``scripts/views_models.tcl``). In run ``views-2``:
+(``scripts/views_models.tcl``). In runs ``views-2`` and ``signoff-13``
+(the same files):
 
 .. list-table::
    :header-rows: 1

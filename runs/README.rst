@@ -559,3 +559,23 @@ figures and is written by ``signoff run --record``.
      - 0 router markers
      - 
      - 
+   * - ``signoff-13``
+     - 39ad550, d97dd0e (``make signoff`` in a clean worktree; flow of e2fa761, views of 0b771e7)
+     - every stage, views with the model checks, sign-off with ``--record``: SIGNOFF PASS, 28 passed, 6 not applicable; final DEF and netlist byte for byte those of ``views-2``; release 1.1
+     - +1.1 (SS, sign-off)
+     - 0
+     - +8.4 SS, +5.7 TT, +1.3 FF, both modes
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - 172,000 placed (148,455 counted)
+     - 57,815 die, 61.3% final
+   * - ``release-3``
+     - 39ad550, d97dd0e on the build of ``signoff-13``
+     - ``signoff run --release``: SIGNOFF PASS, 29 passed; release 1.1
+     - +1.1 (SS, sign-off)
+     - 0
+     - +1.3 FF
+     - 0
+     - 0
+     - 
+     - 

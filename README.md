@@ -23,8 +23,11 @@ applicable, and the project's own checks passed in the same target
 `--release`) also gave `SIGNOFF PASS` (`runs/release-2.rst`). Release 1.0
 is that database and its views (`doc/release-1.0.rst`). Release 1.1
 (`doc/release-1.1.rst`) keeps that layout and replaces its timing models,
-whose arcs showed more slack than the layout; its whole `make signoff` and
-release run have not been run yet. Figures come from `signoff-12` unless a
+whose arcs showed more slack than the layout. Its whole `make signoff` from a
+clean checkout of d97dd0e (`signoff-13`) gave `SIGNOFF PASS` with the
+project's checks passing, with a layout byte for byte that of release 1.0's
+rebuild (`runs/signoff-13.rst`), and its release run (`release-3`,
+`--release`) gave `SIGNOFF PASS` (`runs/release-3.rst`). Figures come from `signoff-12` unless a
 row says otherwise. Figures marked as estimates rest on the typical-only
 SRAM model.
 
@@ -56,7 +59,7 @@ SRAM model.
 | power | reported | 150.8 mW at TT on the workload run (SRAMs 73.0 mW, clock 31.0 mW, leakage 1.4 mW), an estimate | `signoff-12` |
 | scan shift through every chain | every chain shifts | 17 chains, 1,699 shift cycles, every chain arrives at its `scan_out` | `signoff-12` (make checks) |
 | four-state run after reset | no unknown control output | none unknown | `signoff-12` (make checks) |
-| hand-off timing models | no port with more slack than the layout, SS and FF | none of 1,126 port checks at either corner (models up to 1.3 ps more pessimistic); `rst_n` and `ring_rst_n` have no arc, a miss | `views-2` (0b771e7, make views) |
+| hand-off timing models | no port with more slack than the layout, SS and FF | none of 1,126 port checks at either corner (models up to 1.3 ps more pessimistic); `rst_n` and `ring_rst_n` have no arc, a miss | `views-2` (0b771e7, make views); `signoff-13` (d97dd0e), the same files |
 
 ## Status
 
@@ -81,14 +84,11 @@ check passed or not applicable, the project's checks pass, and the release
 run on its build passes (`release-2`). `signoff/pending` is empty. The
 views stage writes an early and a late timing model per corner and times
 every port through them against the flat timing of the final layout
-(`views-2`).
+(`views-2`); release 1.1 is signed off with them (`signoff-13`,
+`release-3`).
 
 Open, and known weaknesses:
 
-- Release 1.1 is not released: its whole `make signoff` from a clean
-  checkout and `signoff run --release` on that build have not been run.
-  Its models were written and checked on a clean rebuild of release 1.0's
-  database (`views-2`).
 - The timing models give `rst_n` and `ring_rst_n` no arc. Both are
   asynchronous and bounded in the block by `set_max_delay
   -ignore_clock_latency` to their synchronisers (695.7 and 699.8 ps of slack at
