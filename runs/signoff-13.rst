@@ -103,15 +103,19 @@ The views stage's own checks, in the same target::
     PASS views models ss: 1126 port checks, none with more slack in the models than in the layout; not bounded: ring_rst_n, rst_n
     PASS views models ff: 1126 port checks, none with more slack in the models than in the layout; not bounded: ring_rst_n, rst_n
 
-``make checks`` in the same target: the four-state run after reset passed
-(no control output unknown over 156 cycles); the scan-shift run and the
-measurement were still running when this record was first committed.
+The project's checks in the same target pass: the four-state run after
+reset (no control output unknown over 156 cycles), the scan shift through
+all 17 chains (1,699 shift cycles), the measurement (utilization 52.0% at
+the start and 61.3% at the end, 1,729 SLVT cells or 1.01%, ``clk`` reaching
+its clock pins 406.2 to 630.0 ps after the edge at SS and 233.7 to 373.3 ps
+at FF) and the clock-slew script. The whole target took 6 h 5 min and ended
+without an error.
 
 What it shows, and what it does not
 -----------------------------------
 
 - Release 1.1 is signed off at d97dd0e: one clean ``make signoff`` gives
-  ``SIGNOFF PASS`` from the sign-off command, and its build gives ``SIGNOFF PASS`` under ``--release``
+  ``SIGNOFF PASS`` and the project's checks pass, and its build gives ``SIGNOFF PASS`` under ``--release``
   (``release-3``).
 - The layout is release 1.0's: the final DEF and netlist are byte for byte
   those of ``views-2``, which repeated ``signoff-12``, and the GDS differs
