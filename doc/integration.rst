@@ -392,18 +392,23 @@ in the ``clk`` domain. The main timing rules are these:
    * - rule
      - value
    * - ``ring_shift`` low after a commit
-     - 4 ``ring_clk`` edges, or 4 edges after ``rst_n`` rises if later
+     - 4 ``ring_clk`` edges; for a commit held by ``rst_n``, until 4 edges
+       after ``rst_n`` rises
    * - interval between commits
      - at least 8 ``ring_clk`` cycles
    * - first TU on the new table
      - every TU whose header crosses at the 5th ``clk`` edge after the
        commit edge or later
    * - ``clk`` running
-     - from each commit edge until 8 ``ring_clk`` cycles after it
+     - from each commit edge until 8 ``ring_clk`` cycles after it; for a
+       commit held by ``rst_n``, until 8 ``ring_clk`` cycles after ``rst_n``
+       rises
 
-A TU keeps the table that it took at its header to the end. The interface
-description (*Rapakivi-RDOQ interface*, section *Rate table and ring*) gives
-the full rules, including which TUs may take either table.
+A commit is held by ``rst_n`` if ``rst_n`` is low at its commit edge or
+falls before the 4th ``ring_clk`` edge after it. A TU keeps the table that it
+took at its header to the end. The interface description
+(*Rapakivi-RDOQ interface*, section *Rate table and ring*) gives the full
+rules, including which TUs may take either table.
 
 The two instances can have a ring each, or share one chained from the first
 instance's ``ring_out`` to the second's ``ring_in``. On a shared ring both

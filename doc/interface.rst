@@ -323,8 +323,8 @@ Timing rules for the ring:
    * - rule
      - value
    * - ``ring_shift`` low after a commit
-     - for the next 4 ``ring_clk`` edges after the commit edge, and for 4
-       ``ring_clk`` edges after ``rst_n`` rises if that is later
+     - for the next 4 ``ring_clk`` edges after the commit edge, and for a
+       held commit (below) until 4 ``ring_clk`` edges after ``rst_n`` rises
    * - interval between commits
      - at least 8 ``ring_clk`` cycles; a closer commit may be lost
    * - first TU to use a new table
@@ -335,9 +335,13 @@ Timing rules for the ring:
    * - window
      - a header that crosses in between may use either table
    * - ``clk`` running
-     - from each commit edge until 8 ``ring_clk`` cycles after it
+     - from each commit edge until 8 ``ring_clk`` cycles after it, and for a
+       held commit until 8 ``ring_clk`` cycles after ``rst_n`` rises
 
-A commit taken while ``rst_n`` is low is held, and every TU whose header
+A commit is held, for these rules, if ``rst_n`` is low at its commit edge or
+falls before the 4th ``ring_clk`` edge after it, while ``ring_shift`` is
+still low. One that ``rst_n`` meets after its commit edge may reach the
+pending table before the reset instead. Either way, every TU whose header
 crosses after the reset uses it. The pending and working tables keep their contents through
 either reset. After power-up, the table must be loaded and committed before
 the first TU, or that TU's levels are undefined.
@@ -371,7 +375,8 @@ Resets
 
 Both resets may be asserted together and in any order. The ``clk`` must run
 while ``rst_n`` is low, and ``ring_clk`` while ``ring_rst_n`` is low.
-Otherwise either clock may stop.
+Otherwise either clock may stop, except where the ring's timing rules
+(*Rate table and ring*) keep ``clk`` running.
 With ``test_mode`` high the synchronisers are bypassed and each reset acts
 directly.
 
@@ -392,7 +397,9 @@ Requests that meet
    * - ``ring_rst_n`` during a commit
      - the commit may be lost; it is never applied twice
    * - ``rst_n`` during a commit
-     - the commit is held and applied after the reset
+     - the commit is held if ``rst_n`` falls before the 4th ``ring_clk``
+       edge after the commit edge (rules above); either way every TU whose
+       header crosses after the reset uses it
    * - a misplaced beat while the pipeline is stalled
      - it is taken and dropped as any other; the drop is not a stall
    * - ``out_ready`` low with no beat waiting

@@ -92,7 +92,9 @@ Interface and integration notes
 The block's behaviour is unchanged. The notes now state that:
 
 - ``clk`` must run from each commit edge until 8 ``ring_clk`` cycles after
-  it, and otherwise either clock may stop;
+  it, and for a commit held by ``rst_n`` (low at the commit edge or falling
+  before the 4th ``ring_clk`` edge after it) until 8 ``ring_clk`` cycles after
+  ``rst_n`` rises, and otherwise either clock may stop;
 - latency ends when a TU's first output beat is first offered;
 - the third ``ring_clk`` edge after ``ring_rst_n`` rises may take or ignore
   ``ring_shift`` and ``ring_commit``, so both stay low through it;

@@ -130,6 +130,10 @@ Open, and known weaknesses:
   spreads over about 200 um of the die's width (`runs/place-4.rst`, with
   `runs/place.png` coloured by unit). A placement region for the
   descriptor registers made global placement diverge (`place-5`).
+- No test stops `clk`: the bench keeps both clocks running, so the ring's
+  rule for how long `clk` must run after a commit, and after `rst_n` rises
+  for a held commit (`doc/interface.rst`, *Rate table and ring*), is not
+  exercised by any test.
 - `NUM_LANES` = 2 is not built, because two lanes miss the locked throughput
   and latency limits.
 - Not measured: power and drop at SS and FF, dynamic drop, the capture
